@@ -137,6 +137,8 @@ STATUS
 Counters
   32-bit counters in the core domain, cleared by the core reset only, and
   wrapping at 2^32. They are read as levels through the synchronous crossing.
+  A counter steps two core cycles after its event, so a read that starts in
+  the cycle after an event can still return the old count.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^

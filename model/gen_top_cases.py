@@ -345,7 +345,21 @@ def shuffle(rng):
     seg.batch(2, shuffled=True)
     for t in seg.range:
         seg.tone(t, 2)
-    return [seg]
+    return [seg, last_lines(rng)]
+
+
+def last_lines(rng):
+    # Each line in turn reports last in each bank, in descending tags, so the
+    # batch is complete only with its last report
+    seg = Segment(rng, 520, 527, k=6)
+    for p in range(32):
+        slow = p // 2
+        reports = seg.reports_of(p)
+        others = seg.rng.shuffle([r for r in reports if r.line != slow])
+        seg.send(others + sorted((r for r in reports if r.line == slow), key=lambda r: -r.tag))
+        for t in seg.range:
+            seg.tone(t, p)
+    return seg
 
 
 def mismatch(rng):

@@ -7,8 +7,8 @@ module ondol_vce_tb;
   localparam int LATENCY_LIMIT = 330;
   localparam int SPEC_LATENCY = 327;
   localparam int MAX_SEGMENTS = 16;
-  localparam int MAX_TONES = 192;
-  localparam int MAX_REPORTS = 1024;
+  localparam int MAX_TONES = 320;
+  localparam int MAX_REPORTS = 4096;
   localparam int AXI_TIMEOUT = 64;
 
   // A tone that starts later than this after axi_rst_n falls means the enable
@@ -1110,7 +1110,7 @@ module ondol_vce_tb;
   // then a report of batch 2 has batch 1's position and would overwrite it, so
   // batch 2 is held back until tone 309 has started.
   task automatic run_shuffle();
-    watchdog = 12000;
+    watchdog = 45000;
     power_up();
     configure(0);
     sustained = 1;
@@ -1127,6 +1127,21 @@ module ondol_vce_tb;
     sustained = 0;
     check_tones_accepted(0);
     check_counters("shuffle");
+    stop("shuffle");
+    last_lines(1);
+  endtask
+
+  // 32 passes of 8 tones. In pass p, line p / 2 sends its reports after every
+  // other line, so each line is the last to report once in each bank. A line
+  // counted complete too early would leave its samples out of the pass.
+  task automatic last_lines(int s);
+    configure(s);
+    last_start = -1;
+    sustained = 1;
+    run_segment(s);
+    sustained = 0;
+    check_tones_accepted(s);
+    check_counters("last lines");
   endtask
 
   task automatic register_checks();

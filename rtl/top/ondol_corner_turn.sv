@@ -12,11 +12,15 @@ module ondol_corner_turn (
   input  logic        read_bank,
   input  logic [2:0]  read_row,
   input  logic [4:0]  read_pair,
-  output logic [63:0] read_low,
-  output logic [63:0] read_high
+  input  logic        read_odd,
+  output logic [31:0] read_low,
+  output logic [31:0] read_high
 );
 
   logic                  read_bank_held;
+  logic                  read_odd_held;
+  logic [63:0]           low_word;
+  logic [63:0]           high_word;
   logic [1:0][1:0][63:0] read_data;
 
   // Checks wait until reset has been seen, because the state before it is
@@ -56,13 +60,18 @@ module ondol_corner_turn (
     end
   end
 
-  // Read data
+  // Read data. The bank and the sample of the pair are picked here, next to
+  // the macros, from selects held with the read.
   always_ff @(posedge clk) begin
-    if (read_enable)
+    if (read_enable) begin
       read_bank_held <= read_bank;
+      read_odd_held  <= read_odd;
+    end
   end
 
-  assign read_low  = read_bank_held ? read_data[1][0] : read_data[0][0];
-  assign read_high = read_bank_held ? read_data[1][1] : read_data[0][1];
+  assign low_word  = read_bank_held ? read_data[1][0] : read_data[0][0];
+  assign high_word = read_bank_held ? read_data[1][1] : read_data[0][1];
+  assign read_low  = low_word[32*read_odd_held +: 32];
+  assign read_high = high_word[32*read_odd_held +: 32];
 
 endmodule

@@ -19,7 +19,7 @@ module ondol_forget_scaler (
 
   localparam int R_WORDS = 34;
   localparam int MIN_SHIFT = 4;
-  localparam int SHIFTS = 7;
+  localparam int MAX_SHIFT = 10;
 
   logic                   scaled;
   logic                   mid_valid;
@@ -28,17 +28,18 @@ module ondol_forget_scaler (
   logic [7:0][15:0]       mid_value;
   logic [7:0][15:0]       mid_minus;
   logic [7:0]             mid_carry;
-  logic [SHIFTS-1:0]      shift_select;
-  logic [15:0]            round_bit;
-  logic [15:0]            below_round;
+  logic [2:0]             extra_shift;
+  logic [MAX_SHIFT-1:0]   round_bit;
+  logic [MAX_SHIFT-2:0]   below_round;
 
   // The shift changes only when a tone starts, a cycle before the tone's first
   // word arrives here, so its decoded forms can be registered. FORGET accepts
-  // k from 4 to 10 only.
+  // k from 4 to 10 only, so q needs a fixed shift and one of seven steps, and
+  // the rounding looks at bits 0 to 9.
   always_ff @(posedge clk) begin
-    shift_select <= SHIFTS'(1) << (shift - 4'(MIN_SHIFT));
-    round_bit    <= 16'(1) << (shift - 4'd1);
-    below_round  <= (16'(1) << (shift - 4'd1)) - 16'd1;
+    extra_shift <= 3'(shift - 4'(MIN_SHIFT));
+    round_bit   <= MAX_SHIFT'(1) << (shift - 4'd1);
+    below_round <= (MAX_SHIFT - 1)'((MAX_SHIFT'(1) << (shift - 4'd1)) - MAX_SHIFT'(1));
   end
 
   // Flags
@@ -65,10 +66,8 @@ module ondol_forget_scaler (
       logic        round_up;
 
       value = in_data[16*half +: 16];
-      quotient = 16'b0;
-      for (int step = 0; step < SHIFTS; step++)
-        quotient |= shift_select[step] ? 16'($signed(value) >>> (step + MIN_SHIFT)) : 16'b0;
-      round_up = |(value & round_bit) && (value[15] || |(value & below_round));
+      quotient = 16'($signed(16'($signed(value) >>> MIN_SHIFT)) >>> extra_shift);
+      round_up = |(value[MAX_SHIFT-1:0] & round_bit) && (value[15] || |(value[MAX_SHIFT-2:0] & below_round));
 
       mid_value[half] <= value;
       mid_minus[half] <= scaled ? ~quotient : 16'hffff;

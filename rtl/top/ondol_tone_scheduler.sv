@@ -41,8 +41,9 @@ module ondol_tone_scheduler (
   output logic        read_enable,
   output logic [2:0]  read_row,
   output logic [4:0]  read_pair,
-  input  logic [63:0] read_low,
-  input  logic [63:0] read_high,
+  output logic        read_odd,
+  input  logic [31:0] read_low,
+  input  logic [31:0] read_high,
 
   output logic        vector_write,
   output logic [2:0]  vector_row,
@@ -93,7 +94,6 @@ module ondol_tone_scheduler (
   logic [2:0]  load_row;
   logic        fetch_valid;
   logic [2:0]  fetch_row;
-  logic        fetch_odd;
   logic [15:0] vector_mask;
   logic        low_used;
   logic        high_used;
@@ -226,6 +226,7 @@ module ondol_tone_scheduler (
   assign read_enable = reading;
   assign read_row    = load_row;
   assign read_pair   = expected_offset[5:1];
+  assign read_odd    = expected_offset[0];
   assign final_write = vector_write & vector_row == 3'd7;
 
   // Release the bank a cycle after the vector's last write, to keep the wide
@@ -274,20 +275,16 @@ module ondol_tone_scheduler (
 
   // A line outside the bank's mask or disabled now gets a zero element. The
   // zeroing follows the sample registers, so the mask select drives one flop
-  // and not the 64 data bits. The half of the read word is picked by a copy
-  // of the expected tone's offset taken a cycle earlier, which keeps the wide
-  // select off the tone counter. No tone starts while a vector loads, so the
-  // copy is never stale when it is used.
+  // and not the 64 data bits.
   always_ff @(posedge clk) begin
     fetch_row <= load_row;
-    fetch_odd <= expected_offset[0];
     if (fetch_valid) begin
       vector_mask <= read_mask;
       vector_row  <= fetch_row;
       low_used    <= read_mask[{1'b0, fetch_row}] && line_enables[{1'b0, fetch_row}];
       high_used   <= read_mask[{1'b1, fetch_row}] && line_enables[{1'b1, fetch_row}];
-      low_sample  <= read_low[32*fetch_odd +: 32];
-      high_sample <= read_high[32*fetch_odd +: 32];
+      low_sample  <= read_low;
+      high_sample <= read_high;
     end
   end
 
@@ -316,10 +313,12 @@ module ondol_tone_scheduler (
     end
   end
 
-  // Only tones whose vector is loaded are let in, one at a time, and a vector
-  // load picks the current half of each word. Checks wait until reset has been
-  // seen, because the state before it is arbitrary. The flag's initial value
-  // is for simulation only, and nothing but the checks reads it.
+  // Only tones whose vector is loaded are let in, one at a time. So the
+  // expected tone holds while a vector loads, and the sample select that the
+  // corner-turn buffer takes with each read is still current when the data
+  // returns. Checks wait until reset has been seen, because the state before
+  // it is arbitrary. The flag's initial value is for simulation only, and
+  // nothing but the checks reads it.
   /* verilator lint_off PROCASSINIT */
   logic reset_seen = 1'b0;
   /* verilator lint_on PROCASSINIT */
@@ -332,8 +331,8 @@ module ondol_tone_scheduler (
   always @(posedge clk) begin
     if (reset_seen && reset_n && chain_start)
       assert (vector_loaded && !slot_active && !vector_busy);
-    if (reset_seen && reset_n && fetch_valid)
-      assert (fetch_odd == expected_offset[0]);
+    if (reset_seen && reset_n && loading)
+      assert (!chain_start);
   end
 
 endmodule

@@ -94,8 +94,9 @@ module ondol_vce (
   logic         read_enable;
   logic [2:0]   read_row;
   logic [4:0]   read_pair;
-  logic [63:0]  read_low;
-  logic [63:0]  read_high;
+  logic         read_odd;
+  logic [31:0]  read_low;
+  logic [31:0]  read_high;
 
   logic         vector_write;
   logic [2:0]   vector_row;
@@ -254,6 +255,7 @@ module ondol_vce (
     .read_bank    (read_bank),
     .read_row     (read_row),
     .read_pair    (read_pair),
+    .read_odd     (read_odd),
     .read_low     (read_low),
     .read_high    (read_high)
   );
@@ -289,6 +291,7 @@ module ondol_vce (
     .read_enable   (read_enable),
     .read_row      (read_row),
     .read_pair     (read_pair),
+    .read_odd      (read_odd),
     .read_low      (read_low),
     .read_high     (read_high),
     .vector_write  (vector_write),
