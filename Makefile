@@ -167,3 +167,6 @@ $(TILE)/tile_placed.png $(TILE)/tile_routed.png:
 # ondol_vce
 include flow/vce/vce.mk
 include mk/ci.mk
+
+# Own checks and the sign-off run
+include mk/four_state.mk
