@@ -87,6 +87,10 @@ port_budget $core_outside output $half_core {scan_out[0] scan_out[1] scan_out[2]
 port_budget $axi_outside input $clk_period {scan_in[6]}
 port_budget $axi_outside output $clk_period {scan_out[6]}
 
+# Test mode is low in functional operation, so the clock gates follow their
+# enables.
+set_case_analysis 0 [get_ports test_mode]
+
 # Scan enable is low in functional operation, so every scan flop takes D. Its
 # tree is timed in shift mode, where it changes at the scan clock.
 set_case_analysis 0 [get_ports scan_enable]

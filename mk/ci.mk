@@ -18,7 +18,9 @@ ci-function:
 	signoff run signoff/ondol_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/tile-function
 	signoff run signoff/ondol_vce.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(CI)/vce-function
 
-ci-flow: tile-gpl tile-gpl-check tile-place vce-views vce-synth
+# The tile is not routed in CI, so the top reads the placed tile's views
+ci-flow: tile-gpl tile-gpl-check tile-place
+	$(MAKE) VCE_TILE_SOURCE=placed vce-views vce-synth
 
 ci-early: ci-flow
 	signoff run signoff/ondol_tile.toml --early build/tile/gpl.odb --out $(CI)/tile-early

@@ -7,10 +7,19 @@ if {[info exists ::env(VCE_BUILD)]} {
   set build_dir [file normalize $::env(VCE_BUILD)]
 }
 set view_dir $build_dir/tile_views
+if {[info exists ::env(VCE_VIEWS)]} {
+  set view_dir [file normalize $::env(VCE_VIEWS)]
+}
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 source $flow_dir/settings.tcl
+source $repo_dir/flow/common/reports.tcl
 
-# Cells in two flavours, SRAMs and the placed tile's views, at the slow corner
+# Cells in two flavours, SRAMs and the tile's views, at the slow corner unless
+# the stage sets corners before it sources this file. From the clock tree on,
+# stages load SS and FF, so that hold is repaired where it is worst.
+if {![info exists corners]} {
+  set corners {SS}
+}
 source $platform_dir/liberty_suppressions.tcl
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach flavour {R L} {
@@ -20,15 +29,38 @@ foreach sram {fakeram_256x64 fakeram_256x128} {
   read_lef $platform_dir/lef/$sram.lef
 }
 read_lef $view_dir/ondol_tile.lef
-foreach flavour {RVT LVT} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*]] 0]
+if {[llength $corners] > 1} {
+  define_corners {*}$corners
+  suppress_message STA 1111
+}
+foreach corner $corners {
+  set corner_option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach flavour {RVT LVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+      read_liberty {*}$corner_option \
+        [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]] 0]
+    }
   }
+
+  # The SRAMs have one view, which serves at every corner with the SDC's
+  # wider derate. OpenSTA skips a library whose name it has read already, so
+  # each corner after the first gets a renamed copy.
+  foreach sram {fakeram_256x64 fakeram_256x128} {
+    set liberty $platform_dir/lib/NLDM/$sram.lib
+    if {$corner ne [lindex $corners 0]} {
+      file mkdir $build_dir/liberty
+      set source_file [open $liberty]
+      set text [read $source_file]
+      close $source_file
+      set liberty $build_dir/liberty/${sram}_$corner.lib
+      set copy [open $liberty w]
+      puts -nonewline $copy [regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)"]
+      close $copy
+    }
+    read_liberty {*}$corner_option $liberty
+  }
+  read_liberty {*}$corner_option $view_dir/ondol_tile_$corner.lib
 }
-foreach sram {fakeram_256x64 fakeram_256x128} {
-  read_liberty $platform_dir/lib/NLDM/$sram.lib
-}
-read_liberty $view_dir/ondol_tile_SS.lib
 
 # Cells that neither synthesis nor repair may pick. Flops stay RVT, so repair
 # may not swap them to LVT.
@@ -39,6 +71,10 @@ proc read_timing {} {
   read_sdc $::repo_dir/constraints/ondol_vce.func.sdc
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
+
+  # Clock nets route on M4 to M7. The platform estimates them at 51 ohm/um,
+  # which makes a tree far too slow, and M5 has 19.
+  set_wire_rc -clock -layer M5
 }
 
 # Needs the routing tracks, so the floorplan stage calls it once they exist

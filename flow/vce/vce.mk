@@ -3,8 +3,18 @@
 # content_stamp, FORCE and TIME come from the root Makefile
 
 VCE := build/vce
-VCE_VIEWS := $(VCE)/tile_views
+
+# The top reads the routed tile's views. CI, which places the tile but does
+# not route it, sets VCE_TILE_SOURCE=placed and gets views of the placed tile.
+VCE_TILE_SOURCE ?= routed
 TILE_PLACED ?= build/tile/dpl.odb
+ifeq ($(VCE_TILE_SOURCE),routed)
+VCE_VIEWS := $(TILE_VIEWS)
+else ifeq ($(VCE_TILE_SOURCE),placed)
+VCE_VIEWS := $(VCE)/tile_views
+else
+$(error VCE_TILE_SOURCE is $(VCE_TILE_SOURCE), not routed or placed)
+endif
 
 # Four threads, pinned, so that placement repeats exactly
 VCE_THREADS := 4
@@ -15,6 +25,7 @@ VCE_TILE := $(VCE_VIEWS)/ondol_tile.lef $(VCE_VIEWS)/ondol_tile_SS.lib
 VCE_SETUP := flow/vce/setup.tcl flow/vce/settings.tcl constraints/ondol_vce.func.sdc $(VCE_TILE)
 VCE_ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/vce/config.mk \
   WORK_HOME=$(CURDIR)/$(VCE)/orfs NUM_CORES=$(VCE_THREADS) VCE_VIEWS=$(CURDIR)/$(VCE_VIEWS)
+export VCE_VIEWS
 VCE_SYNTH := $(VCE)/orfs/results/asap7/ondol_vce/base
 
 .PHONY: vce-views vce-synth vce-gpl vce-gpl-check vce-place vce-check vce-vt
@@ -25,6 +36,7 @@ vce-place: $(VCE)/dpl.odb $(VCE)/report.txt $(VCE)/check.txt $(VCE)/scan_check.t
 
 # Views of the placed tile, one corner a session. The slow session also
 # writes the abstract.
+ifeq ($(VCE_TILE_SOURCE),placed)
 define vce_view
 $(1) &: $(TILE_PLACED) flow/vce/tile_views.tcl constraints/ondol_tile.func.sdc
 	@mkdir -p $(VCE_VIEWS)
@@ -34,6 +46,7 @@ endef
 $(eval $(call vce_view,$(VCE_TILE),SS))
 $(eval $(call vce_view,$(VCE_VIEWS)/ondol_tile_TT.lib,TT))
 $(eval $(call vce_view,$(VCE_VIEWS)/ondol_tile_FF.lib,FF))
+endif
 
 # Synthesis through ORFS, which tracks its inputs by time only, so it starts clean
 $(VCE)/synth.sha: FORCE $(VCE_TILE)
@@ -69,6 +82,73 @@ $(eval $(call vce_stage,scan,$(VCE)/regions.odb))
 $(eval $(call vce_stage,gpl,$(VCE)/scan.odb))
 $(eval $(call vce_stage,resize,$(VCE)/gpl.odb))
 $(eval $(call vce_stage,dpl,$(VCE)/resize.odb))
+
+# The clock tree balances the top's registers to the routed tile's insertion
+# delay, which the tile's own report gives
+$(VCE)/cts.odb: $(TILE)/final_func.txt
+$(eval $(call vce_stage,cts,$(VCE)/dpl.odb))
+
+# Routing on eight threads, pinned as well
+VCE_ROUTE_THREADS := 8
+$(VCE)/grt.odb $(VCE)/route.odb: VCE_OPENROAD := openroad -no_init -threads $(VCE_ROUTE_THREADS) -exit
+$(eval $(call vce_stage,grt,$(VCE)/cts.odb))
+$(eval $(call vce_stage,route,$(VCE)/grt.odb))
+
+# Final database, DEF, netlist and parasitics
+$(VCE)/final.sha: FORCE $(VCE_TILE)
+	$(call content_stamp,$(VCE_SETUP) flow/vce/final.tcl)
+
+$(VCE)/6_final.odb $(VCE)/6_final.def $(VCE)/6_final.v $(VCE)/6_final.spef &: $(VCE)/route.odb $(VCE)/final.sha
+	$(TIME) $(VCE_OPENROAD) flow/vce/final.tcl > $(VCE)/final.log 2>&1 || { tail -n 30 $(VCE)/final.log; false; }
+	@tail -n 1 $(VCE)/final.log
+
+# GDS with the tile's own GDS merged in. The kit has no layout for the
+# fakeram SRAMs, so their cells stay empty.
+VCE_LEFS := $(TILE_LEFS) $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(CURDIR)/$(VCE_VIEWS)/ondol_tile.lef
+VCE_GDS := $(TILE_GDS) $(CURDIR)/$(TILE)/6_final.gds
+
+$(VCE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(VCE_TILE)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(VCE_LEFS) --reference-dir $(VCE)
+
+$(VCE)/6_final.gds: $(VCE)/6_final.def $(VCE)/klayout.lyt $(TILE)/6_final.gds
+	GDS_ALLOW_EMPTY='fakeram_.*' $(TIME) klayout -zz -rd design_name=ondol_vce -rd in_def=$(VCE)/6_final.def \
+	  -rd in_files="$(VCE_GDS)" -rd seal_file= -rd layer_map= \
+	  -rd tech_file=$(VCE)/klayout.lyt -rd out_file=$(VCE)/6_final.partial.gds \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(VCE)/gds.log 2>&1 || { tail -n 30 $(VCE)/gds.log; false; }
+	mv $(VCE)/6_final.partial.gds $@
+
+$(VCE)/gds_check.txt: $(VCE)/6_final.gds $(VCE)/6_final.def scripts/check_gds.py
+	klayout -zz -rd in_gds=$(VCE)/6_final.gds -rd in_def=$(VCE)/6_final.def -r scripts/check_gds.py \
+	  > $@.log 2>&1 || { cat $@.log; false; }
+	mv $@.log $@
+
+# Timing of the routed top in each mode, and its checks
+$(VCE)/final_%.txt: $(VCE)/6_final.odb $(VCE)/6_final.spef flow/vce/final_report.tcl $(VCE_SETUP) constraints/ondol_vce.%.sdc
+	MODE=$* $(VCE_OPENROAD) flow/vce/final_report.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+
+$(VCE)/vt_final.txt: $(VCE)/6_final.odb scripts/vt_mix.py
+	openroad -python -no_splash -exit scripts/vt_mix.py $< > $@.log 2>&1 || { cat $@.log; false; }
+	mv $@.log $@
+
+$(VCE)/check_final.txt: $(VCE)/6_final.odb scripts/check_top_floorplan.tcl flow/vce/settings.tcl
+	VCE_ODB=$(VCE)/6_final.odb $(VCE_OPENROAD) scripts/check_top_floorplan.tcl > $@.log 2>&1 || { cat $@.log; false; }
+	mv $@.log $@
+
+$(VCE)/scan_check_final.txt: $(VCE)/6_final.odb flow/vce/scan_check.tcl $(VCE_SETUP)
+	SCAN_ODB=$(VCE)/6_final.odb $(VCE_OPENROAD) flow/vce/scan_check.tcl > $@.log 2>&1 || { tail -n 30 $@.log; false; }
+	mv $@.log $@
+
+$(VCE)/vce_routed.png: $(VCE)/6_final.odb flow/vce/image.py
+	openroad -python -no_splash -exit flow/vce/image.py $(VCE)/6_final.odb $@
+
+.PHONY: vce-cts vce-route vce-final
+vce-cts: $(VCE)/cts.odb
+vce-route: $(VCE)/route.odb
+vce-final: $(VCE)/6_final.gds $(VCE)/gds_check.txt $(VCE)/final_func.txt $(VCE)/final_shift.txt \
+  $(VCE)/vt_final.txt $(VCE)/check_final.txt $(VCE)/scan_check_final.txt $(VCE)/vce_routed.png
 
 # Report and floorplan check of the placed top
 $(VCE)/report.txt: $(VCE)/dpl.odb flow/vce/report.tcl $(VCE_SETUP)

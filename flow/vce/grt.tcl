@@ -1,0 +1,50 @@
+# Global routing with timing repair, judged before detailed routing
+set corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+open_stage cts
+
+# global_route stops with an error on any overflow, so a finished route has none
+pin_access
+global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+puts "\nBefore repair"
+report_slacks
+
+# Repair on global-route wires, then legalize and reroute what moved
+repair_design -slew_margin 30 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup
+
+# Hold as in the clock tree stage, with the scan enable free so that the chain
+# hops are repaired too. The margin covers the loss to extraction.
+unset_case_analysis [get_ports scan_enable]
+repair_timing -hold -hold_margin 15
+set_case_analysis 0 [get_ports scan_enable]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion.rpt
+check_placement -verbose
+
+estimate_parasitics -global_routing
+puts "\nAfter repair"
+report_clock_tree core_clk
+report_clock_tree axi_clk
+report_slacks
+
+# Detailed routing only for a top within 100 ps of setup. The bar is wider
+# than the tile's, because the first routed pass of the top is to show every
+# class of violation before closure.
+set setup_limit -100.0
+set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
+if {$worst < $setup_limit} {
+  error [format "grt: setup WNS %.1f ps at SS is below %.1f ps, not ready for detailed routing" $worst $setup_limit]
+}
+
+report_design_area
+save_stage grt

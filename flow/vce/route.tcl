@@ -1,0 +1,31 @@
+# Detailed routing and fill
+set corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] setup.tcl]
+open_stage grt
+
+detailed_route -output_drc $build_dir/route_drc.rpt -verbose 1
+set violations [detailed_route_num_drvs]
+
+# The kit's LEFs carry no antenna rules and the library has no diode, so there
+# is nothing to repair. The check runs to show that.
+check_antennas -report_file $build_dir/route_antennas.rpt
+
+# Fill every gap in every row, in the flavour of its neighbours
+filler_placement [concat {*}[lmap flavour {R L} {list FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour}]]
+check_placement -verbose
+
+set unrouted {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} { lappend unrouted [$net getName] }
+}
+puts "route: $violations violations, [llength $unrouted] unrouted nets"
+if {$violations || [llength $unrouted]} {
+  save_stage route_failed
+  error "route: $violations violations and [llength $unrouted] unrouted nets ([lrange $unrouted 0 4])"
+}
+
+report_design_area
+save_stage route
