@@ -171,4 +171,5 @@ include mk/ci.mk
 # Own checks and the sign-off run
 include mk/four_state.mk
 include mk/clock_report.mk
+include mk/scan_shift.mk
 include mk/signoff.mk
