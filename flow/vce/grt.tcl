@@ -12,8 +12,10 @@ estimate_parasitics -global_routing
 puts "\nBefore repair"
 report_slacks
 
-# Repair on global-route wires, then legalize and reroute what moved
-repair_design -slew_margin 30 -cap_margin 20
+# Repair on global-route wires, then legalize and reroute what moved. The
+# core reset crosses the die to all sixteen tiles, and the router put it on
+# long runs that read 390 ps slow at this stage, so long wires get repeaters.
+repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 200
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion.rpt
@@ -43,6 +45,8 @@ report_slacks
 set setup_limit -100.0
 set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 if {$worst < $setup_limit} {
+  save_stage grt_failed
+  report_checks -path_delay max -scenes SS -fields {slew cap fanout} -digits 1
   error [format "grt: setup WNS %.1f ps at SS is below %.1f ps, not ready for detailed routing" $worst $setup_limit]
 }
 

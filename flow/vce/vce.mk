@@ -68,7 +68,7 @@ $(VCE)/$(1).sha: FORCE $(VCE_TILE)
 	$$(call content_stamp,$(VCE_SETUP) flow/vce/$(1).tcl)
 
 $(VCE)/$(1).odb: $(2) $(VCE)/$(1).sha
-	$(TIME) $(VCE_OPENROAD) flow/vce/$(1).tcl > $(VCE)/$(1).log 2>&1 || { tail -n 30 $(VCE)/$(1).log; false; }
+	$(TIME) $$(VCE_OPENROAD) flow/vce/$(1).tcl > $(VCE)/$(1).log 2>&1 || { tail -n 30 $(VCE)/$(1).log; false; }
 	@tail -n 1 $(VCE)/$(1).log
 endef
 
