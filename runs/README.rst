@@ -18,6 +18,9 @@ vce-place-02      top       detailed place  +1.3     0          +23.5           
                                                                                             2,332 um2
 tile-route-01     tile      GDS             +1.3     0          +9.2 FF  0        0         59,215 cells,
                                                                                             7,509 um2, 60.8%
+tile-signoff-01   tile      sign-off        +0.5     0          +9.2 FF  0        0         59,215 cells,
+                                                                                            7,509 um2, 61.2%
+vce-cts-01        top       global route    -313.9   -1,177     +14.9 FF 0                  14,241 cells synth
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -28,6 +31,9 @@ The records:
 * ``vce-place-01.rst``: the first top placement and the error-gather decode.
 * ``vce-place-02.rst``: the top placed with scan.
 * ``tile-route-01.rst``: the tile's clock tree, routing and GDS.
+* ``tile-signoff-01.rst``: the first full sign-off run of the tile.
+* ``vce-cts-01.rst``: the top's designed clock trees and its first global
+  route.
 
 ``vce_placed.png`` is the placed top of vce-place-02: the sixteen tiles (blue),
 the SRAM column against the west edge (green) and the top's cells (red and

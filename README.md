@@ -11,49 +11,59 @@ SRAM macros and sixteen copies of the hardened tile `ondol_tile` inside the top
 
 ![placed top level](runs/vce_placed.png)
 
-The design is **not signed off**. Both levels are placed at the real clock,
-the tile is routed to GDS (run tile-route-01: setup +1.3 ps at SS and hold
-+9.2 ps at FF after extraction, no router violation), and the top has not
-been taken past placement. Every open item stands in `signoff/pending`.
+The design is **not signed off**. The tile is routed to GDS and its full
+sign-off run ends in SIGNOFF OPEN, with every check passing but the
+register-name match against the RTL (run tile-signoff-01). The top has its
+designed clock trees and is globally routed (run vce-cts-01), but its core
+reset misses setup by 314 ps at global route and its first detailed route had
+not converged when this state was recorded, so the top has no final database,
+GDS or sign-off run yet. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
-Figures name the run in `runs/` that made them; timing before the clock tree is
-with ideal clocks and wires estimated from placement, at SS with 5% derates
-and 28 ps setup uncertainty.
+Figures name the run in `runs/` that made them. Sign-off figures are
+extracted, at SS for setup and FF for hold with 5% derates and the
+specification's uncertainty. Timing before routing uses placement or
+global-route parasitics.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at SS, tile | 943.5 ps, WNS >= 0 at sign-off | +0.2 ps placed, ideal clocks; -46.8 ps on the RTL of 110c24a in a trial copy of the flow (a scan_out port path) | tile-place-02, b998edc |
-| core clock, setup at SS, top | 943.5 ps, WNS >= 0 at sign-off | +1.3 ps placed, ideal clocks | vce-place-02, top RTL shortly before ec7b0a2 |
+| tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, `rtl` open (140 register names of one queue differ from the RTL after synthesis) | tile-signoff-01, RTL 110c24a |
+| core clock, tile | 943.5 ps, setup and hold met | setup +0.5 ps at SS, hold +9.2 ps at FF, both modes | tile-signoff-01 |
+| core clock, top | 943.5 ps, setup and hold met | setup -313.9 ps at SS at global route (core reset to nine tile `rst_n` pins), hold +14.9 ps at FF | vce-cts-01, f620346 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
 | block latency | at most 330 cycles | 327 cycles (FIGURE block_latency_cycles) | top testbench, workload run |
 | rate | one tone per 102 cycles | 102 cycles (FIGURE cycles_per_tone) | top testbench, workload run |
-| tile size | about 24,000 cells | 56,562 cells at synthesis, 2.4 times the plan | tile timing work, 5,915 flops |
-| top's own size | about 13,000 cells | 14,489 at synthesis, 15,185 placed with scan | vce-place-02 |
-| tile utilisation | 58% | 57.9% of the core with scan flops at the floorplan, 59.3% placed | tile-place-02 |
-| channels | at most 12 um | 10.03 um and 10.02 um; turnaround margins 11.23 and 11.09 um | vce-place-02 |
-| Vt mix, tile | SLVT <= 35%, RVT >= 30% | RVT 67.8%, LVT 8.5%, SLVT 23.7% placed | tile-place-02 |
+| tile size | about 24,000 cells | 56,562 cells at synthesis, 2.4 times the plan, 59,215 placed | tile-signoff-01 |
+| top's own size | about 13,000 cells | 14,241 at synthesis | vce-cts-01 |
+| tile outline and utilisation | 58% | 113.184 x 113.400 um, 61.2% of the core routed | tile-signoff-01 |
+| die outline | near square | 542.160 x 505.980 um | vce-cts-01 |
+| channels | at most 12 um | 10.03 um and 10.02 um; margins 11.23 and 11.09 um | vce-place-02 |
+| Vt mix, tile | SLVT <= 35%, RVT >= 30% | RVT 64.8%, LVT 6.4%, SLVT 28.8% routed | tile-route-01 |
 | Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 37.0%, LVT 63.0%, SLVT 0 placed | vce-place-02 |
-| layers | tile M1-M6, top to M7, power M8-M9 | tile routing limited to M2-M6 with supply pins on M6; top placed, not routed | flow settings |
-| coverage, tile | 90% lines and branches | 100% and 100% | tile bench on the RTL of 19:30 |
-| mutants | 26 of 30 and 14 of 20 | tile 27 and 16, top 27 and 18 | clean-clone CI run on ec7b0a2 |
-| tile after routing | setup and hold met | +1.3 ps setup at SS, +9.2 ps hold at FF, 0 router violations, insertion delay 312 ps at SS | tile-route-01, 110c24a |
-| top clock tree and routing; IR drop, DRC, LVS at both levels | pass | not run yet | |
+| clock, tile | skew within the sign-off bar | insertion 312 ps at SS, spread 25 ps, port registers within 11 ps | tile-signoff-01 |
+| clock, top | strips balanced to the tile | registers 793 ps mean at SS against 762 ps for the tile's registers, spread 98 ps | vce-cts-01 |
+| IR drop | 2% a rail, 0.5% in the tile | tile 0.29% | tile-signoff-01 |
+| DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced; top not run | tile-signoff-01 |
+| power | recorded | tile 19.4 mW in the workload | tile-signoff-01 |
+| coverage | 90% lines and branches | tile 100% and 100%; top passes | tile-signoff-01, f620346 |
+| mutants | 26 of 30 and 14 of 20 | tile 27 and 16, top passes | tile-signoff-01, f620346 |
+| scan shift | every chain, final netlists | tile: four chains, 0 mismatches; placed top: seven chains through all tiles, 0 mismatches | doc/scan_shift.rst |
+| four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 | doc/four_state.rst |
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, interface, integration notes and the design review table |
+| `doc/` | specification, interface, integration notes, the design review table and the descriptions of the own checks |
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`), the wrappers (`rtl/common`) and the project's own models of the two fakeram macros (`rtl/macros`) |
 | `model/` | the bit-exact reference model, its tests and the vector generators |
-| `tb/`, `tests/cases/` | the testbenches of both levels and the vectors that the model writes |
+| `tb/`, `tests/cases/` | the testbenches of both levels, the four-state and scan shift benches, and the vectors that the model writes |
 | `constraints/` | the SDC of each level and mode (`func`, `shift`) |
 | `flow/` | ORFS synthesis settings and our own OpenROAD stages for each level |
-| `scripts/` | the flow gate, the floorplan and scan checks and the Vt-mix count |
+| `scripts/` | the flow gate, the floorplan, scan, GDS and clock checks, the Vt-mix count, and the scan shift, four-state and flat timing scripts |
 | `signoff/` | sign-off configurations, the specification's limits and the open items |
-| `runs/` | the table of runs, a record of each run that decided something, and layout pictures |
+| `runs/` | the table of runs, a record of each run that decided something, the sign-off figures (`signoff.csv`) and layout pictures |
 
 ## Running
 
@@ -65,14 +75,22 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
 both levels, the tile's flow through global placement with its gate
 (`scripts/check_flow.sh`: unconstrained endpoints, constraints that match
 nothing, illegal macros, unconnected supplies), the placed tile's floorplan,
-scan and Vt checks, the top's synthesis, and `signoff run --early` at both
-levels. Other targets: `make tile-place`, `make vce-place` and the stage
-targets in `flow/*/README.rst`.
+scan and Vt checks, the top's synthesis on the placed tile's views, and
+`signoff run --early` at both levels.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS, runs the
+sign-off command on each, and then the project's own scripts (scan shift,
+four-state simulation, flat timing, clock report). It takes hours and is not
+part of CI. `make selftests` runs every own check on a broken input and fails
+if one of them passes. Other targets: `make tile`, `make vce-place`,
+`make vce-final` and the stage targets in `flow/*/README.rst`.
 
 ## Tools
 
 The project needs these installed tools and uses them where they lie:
 the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed
 off), OpenROAD-flow-scripts with its ASAP7 platform, OpenROAD, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3 with pytest
-(installed by `.ci/run`).
+`read_slang`, Verilator 5, Icarus Verilog 13, KLayout and Python 3 with
+pytest (installed by `.ci/run`). The scan shift simulation needs Verilator 5
+and the four-state simulation Icarus 13; both must come first on the PATH,
+since older copies of each are installed too and fail on these benches.
