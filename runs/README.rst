@@ -21,7 +21,7 @@ tile-route-01     tile      GDS             +1.3     0          +9.2 FF  0      
 tile-signoff-01   tile      sign-off        +0.5     0          +9.2 FF  0        0         59,215 cells,
                                                                                             7,509 um2, 61.2%
 vce-cts-01        top       global route    -313.9   -1,177     +14.9 FF 0                  14,241 cells synth
-vce-route-01      top       detailed route                                        22        not finished
+vce-route-01      top       detailed route                                        1         not finished
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -35,8 +35,8 @@ The records:
 * ``tile-signoff-01.rst``: the first full sign-off run of the tile.
 * ``vce-cts-01.rst``: the top's designed clock trees and its first global
   route.
-* ``vce-route-01.rst``: the top's first detailed route, which had not
-  converged when this state was recorded.
+* ``vce-route-01.rst``: the top's first detailed route, down to one
+  violation but not ended when this state was recorded.
 
 ``vce_placed.png`` is the placed top of vce-place-02: the sixteen tiles (blue),
 the SRAM column against the west edge (green) and the top's cells (red and

@@ -15,9 +15,10 @@ The design is **not signed off**. The tile is routed to GDS and its full
 sign-off run ends in SIGNOFF OPEN, with every check passing but the
 register-name match against the RTL (run tile-signoff-01). The top has its
 designed clock trees and is globally routed (run vce-cts-01), but its core
-reset misses setup by 314 ps at global route and its first detailed route had
-not converged when this state was recorded, so the top has no final database,
-GDS or sign-off run yet. Every open item stands in `signoff/pending`.
+reset misses setup by 314 ps at global route, and its first detailed route
+was down to one violation but had not ended when this state was recorded
+(run vce-route-01), so the top has no final database, GDS or sign-off run
+yet. Every open item stands in `signoff/pending`.
 
 ## Targets and results
 
