@@ -172,4 +172,5 @@ include mk/ci.mk
 include mk/four_state.mk
 include mk/clock_report.mk
 include mk/scan_shift.mk
+include mk/flat_timing.mk
 include mk/signoff.mk

@@ -1,0 +1,224 @@
+Flat timing
+===========
+
+The top level reads each tile through its Liberty view, so its own timing
+never sees a register inside a tile. The hops at the two ends of the chain,
+from the chain feed into tile 0 and from tile 15 into the output stage, run
+between a top-level register and a tile register, and their hold margin
+depends on how the tile's clock tree lines up with the top's. Flat timing
+links the top with sixteen copies of the tile's final netlist and times the
+whole block in cells, with the extracted parasitics of both levels. It is the
+check named in row R10 of the Design review, where a view with a driving cell
+on ``clk`` made a hop look about 25 ps better at the top than it is flat.
+
+Running
+-------
+
+``make flat-timing`` runs four OpenSTA sessions, SS and FF in the functional
+and the shift mode. They run one after another because each holds about
+15 GB. Each session uses four threads and is stopped after two hours. Every
+session runs even when an earlier one fails, and the target fails at the end
+if any did.
+
+================================ =================================================
+file under ``build/flat-timing`` contents
+================================ =================================================
+``SS_func.txt`` and three more   the report of one session, ending in its verdict
+``summary.txt``                  one row a session, with run time and peak memory
+================================ =================================================
+
+One session can be run alone from the repository's root::
+
+   FLAT_CORNER=FF FLAT_MODE=func sta -no_init -threads 4 -exit scripts/flat_timing.tcl
+
+Inputs
+------
+
+=================== ==================================================================
+input               file
+=================== ==================================================================
+tile netlist        ``build/tile/6_final.v``
+tile parasitics     ``build/tile/6_final.spef``, read once for each tile with
+                    ``read_spef -path``
+top netlist         ``build/vce/6_final.v``, with the tiles as ``ondol_tile`` cells
+top parasitics      ``build/vce/6_final.spef``
+cells               ASAP7 RVT, LVT and SLVT, groups AO, INVBUF, OA, SIMPLE and SEQ,
+                    at the session's corner, the same files as the tile flow reads
+SRAMs               ``fakeram_256x64`` and ``fakeram_256x128``, typical view only
+constraints         ``constraints/ondol_vce.func.sdc`` or ``ondol_vce.shift.sdc``
+=================== ==================================================================
+
+A missing file fails the session before anything is read. The tile's own SDCs
+are not used, because flat, the tile's registers are timed against the top's
+clock.
+
+Timing is on-chip variation with the sign-off derates, 0.95 early and 1.05
+late on cells and nets, and the SDC adds 0.90 and 1.10 on the SRAMs. Clocks
+are propagated from the ports through the top's tree and each tile's own.
+Recovery, removal and clock-gating checks are on. All of this is set before
+the SDC first asks for a clock arrival, so the design is timed in full once.
+
+The port budgets count from the register nearest the mean clock arrival, as
+in sign-off. Flat, that mean takes in the 94,640 tile registers, which the
+top's own timing leaves out, and the register it picks lies in a tile. Once
+the strips are balanced to the tile's insertion delay the two means should
+agree. Each report names the register, so this can be checked.
+
+Report
+------
+
+========================= ======================================================
+section                   contents
+========================= ======================================================
+parasitic annotation      OpenSTA's counts of unannotated and partly annotated
+                          drivers, the drivers without a load that are left out
+                          (628 clock-tree dummy loads in each tile), and up to
+                          20 of the drivers that are missing parasitics
+slack by path group       setup and hold WNS, TNS and violating endpoints for
+                          each clock and for the asynchronous, path delay and
+                          gated-clock groups, overall, and by place (top or
+                          tile)
+worst paths               the worst setup and hold path of each group
+hops                      the worst setup and hold path from ``u_chain_feed``
+                          into tile 0 and from tile 15 into ``u_output_stage``
+clock arrival             early and late arrival at the registers at both ends
+                          of each hop, and capture minus launch over the worst
+                          setup and hold path to each endpoint
+constraint check          ``check_setup`` with unconstrained endpoints,
+                          unclocked registers, loops and generated clocks
+========================= ======================================================
+
+Setup and hold are reported and judged at both corners. A session fails, with
+the reason on its last line, on any of these:
+
+* a negative setup or hold slack,
+* a driver without parasitics, or with part of its net unannotated,
+* an unconstrained endpoint,
+* a missing input, a Tcl error, a crash or a time-out.
+
+The report is written in full before the verdict. Its last two lines are the
+summary row and the verdict, for example::
+
+   FLAT TIMING FAIL (FF func): setup -535.3 ps at 418 endpoints, hold -1106.2 ps at 30161 endpoints (development run: top without parasitics)
+
+Development switches
+--------------------
+
+The top's final netlist and parasitics exist only once the top is routed.
+These environment variables let the script run on earlier inputs, and on bad
+ones. ``make flat-timing`` clears all of them, and the summary row and verdict
+of any run that sets one say so.
+
+========================== ============================================================
+variable                   effect
+========================== ============================================================
+``FLAT_DEV_TOP_NETLIST``   top netlist to read in place of the final one. The top is
+                           then timed without parasitics, and only gaps inside a tile
+                           count as missing annotation.
+``FLAT_DEV_TOP_SPEF``      with the one above, a SPEF for that netlist, such as the
+                           placement estimate. Annotation is then checked in full.
+``FLAT_DEV_SKIP_TILE``     index of a tile whose SPEF is left out
+``FLAT_DEV_SDC``           SDC to read in place of the mode's
+========================== ============================================================
+
+``make flat-timing-dev-netlist`` writes ``build/flat-timing/dev/ondol_vce.v``
+from the placed top, ``build/vce/dpl.odb``, without its taps.
+
+Development results
+-------------------
+
+The top was still being routed when the script was written, so it was run on
+the routed tile (``build/tile/6_final.v`` and ``6_final.spef``, from the run
+record Tile route 01) and on a top netlist written by
+``make flat-timing-dev-netlist`` from the placed top: 15,184 cells, the six
+SRAMs and the sixteen tiles, without taps. The placed database has been
+rebuilt since, and the runs were not repeated on the new one. The placed top
+has no clock tree. ``clk`` drives about 2,650 top registers, the SRAMs and
+the sixteen tile clock pins over one unbuffered net, with a slew near 5 ns at
+SS, so the slacks below say nothing about the design. They show that every
+section of the script runs at this size, and what a session costs.
+
+========= ========= ========= ================ ======== ======== =======
+session   setup WNS hold WNS  violators, setup run time peak     verdict
+          (ps)      (ps)      and hold         (min)    (GB)
+========= ========= ========= ================ ======== ======== =======
+SS func   -2,498.8  -2,720.3  29,827 / 30,164  15.8     14.5     FAIL
+SS shift  +1,372.8  -2,720.3  0 / 30,005       11.7     14.5     FAIL
+FF func   -535.3    -1,106.2  418 / 30,161     15.1     14.5     FAIL
+FF shift  +3,446.6  -1,101.5  0 / 30,005       10.7     14.5     FAIL
+========= ========= ========= ================ ======== ======== =======
+
+Each verdict names the development run, for example::
+
+   FLAT TIMING FAIL (SS shift): hold -2720.3 ps at 30005 endpoints (development run: top without parasitics)
+
+Every tile was annotated completely. Of OpenSTA's 25,824 unannotated drivers,
+10,048 are the tiles' clock-tree dummy loads and 8 more drive nothing, and the
+rest are the top's own drivers and the nets that leave a tile. A second run of
+SS func gave the same figures to the last digit.
+
+A session takes 15 to 25 s to link, about 4 min to read the sixteen tile
+SPEF files (about 14 s each), about 5 min for the SDC and the first full
+timing, and up to 6 min to split the 60,000 violating endpoints by path
+group. A clean run skips most of that last step. Peak memory is 14.5 GB in
+every session.
+
+At FF the top's registers get the clock at 806 ps early and 1,110 ps late,
+and the tile registers at the hops 1,083 to 1,091 ps early and 1,456 to
+1,466 ps late, so capture follows launch by 312 to 319 ps into tile 0 and
+leads it by 313 to 320 ps out of tile 15. This gives the FF hop figures:
+
+============================== ========= ========
+hop at FF, func                setup     hold
+============================== ========= ========
+chain feed to tile 0           +599.2    -480.8
+tile 15 to output stage        -8.8      -47.7
+============================== ========= ========
+
+Each tile also misses hold at 1,443 to 1,447 endpoints, which the routed tile
+alone does not. The cause is the slow clock edge. The tile's ``clk`` net
+splits into the register tree and the clock gate's tree at two root buffers,
+and with a 5 ns edge the two roots switch about 200 ps apart. The tile alone
+at FF with a 3 pF load on its ``clk`` port (4.9 ns slew) missed hold at 1,446
+endpoints by up to 224 ps, against +9.2 ps as routed. A top clock tree with a
+sharp edge at the tile pins should remove these misses.
+
+Estimated top parasitics
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+To try the reading of a top SPEF beside the tiles', FF func was run once more
+with ``FLAT_DEV_TOP_SPEF`` set to a placement estimate of the same top,
+written by OpenROAD's ``estimate_parasitics -placement -spef_file`` after the
+top's own session setup. The top and tile parasitics joined at every tile port
+that carries data. Ten drivers were left missing, all of them clock nets,
+which the estimate leaves out: ``axi_clk``, the eight clock gates of the chain
+feed, and ``clk``, which is annotated only inside the tiles. The verdict was
+FAIL on those ten drivers and on slack (setup -569.4 ps, hold -1,101.8 ps),
+in 16.8 min and 14.6 GB. Names that keep the top's hierarchy with a slash,
+such as ``u_chain_feed/chain_data[3]``, were found as written.
+
+Bad inputs
+^^^^^^^^^^
+
+SS func was run with tile 5's SPEF left out and with the functional SDC plus
+``set_case_analysis 0 [get_ports axi_clk]``, which stops the AXI clock. Every
+check failed as it should::
+
+   FLAT TIMING FAIL (SS func): setup -1403.6 ps at 29770 endpoints, hold -1251.3 ps at 30109 endpoints, 58389 drivers without parasitics, 268 unconstrained endpoints (development run: top without parasitics, tile 5 without parasitics, SDC func_axi_clock_stopped.sdc)
+
+The 58,389 missing drivers are all in tile 5, and the list of unconstrained
+endpoints starts with the AXI outputs. ``make flat-timing`` on the current
+tree fails every session on the missing ``build/vce/6_final.v`` and writes
+"no result" rows to the summary.
+
+Open points
+-----------
+
+* The final top netlist and SPEF have not been read. The placement estimate
+  shows that a top SPEF joins the tiles', but the extracted one may name nets
+  differently.
+* The port budgets' reference register lies in tile 0 when the tiles are
+  flat. How far this moves the budgets is not known before the top has its
+  tree. The first final run should compare the arrival there with the top's
+  own reference register.
+* Only SS and FF are run. TT is not.
