@@ -17,11 +17,13 @@ stubborn tiles 6            3             35.7 min  19.5 GB
 guides tiles 7              3             0.2 min
 stubborn tiles 8            2             9.3 min
 guides tiles 9 and 10       1             0.3 min
+11 to 26                    1             about 35 min
 =========================== ============= ========= ==================
 
 The count fell from 4,771 to 22 in four iterations, and the stubborn-tile
-iterations, much slower than the others, took it to one. The run had not
-ended when this state was recorded, two hours after it started, so the top
+iterations, much slower than the others, took it to one by the ninth. It
+stayed at one through the 26th iteration, and the run had not ended when this
+state was recorded, two hours after it started, so the top
 has no routed database, final netlist, SPEF or GDS from this pass, and the
 sign-off and flat timing of the top were not run. The router reports its
 markers only when it ends, so the class and place of the last violations are
