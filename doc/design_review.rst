@@ -97,3 +97,8 @@ be missed.
      - medium
      - Both resets are synchronised in assertion and release through two flops without an asynchronous clear, and only that output drives resets, ready gating and clock-gate enables.
      - Top testbench runs with each reset asserted alone near an edge, and the crossings check of the sign-off.
+   * - S6
+     - The core reset reaches the sixteen tiles' ``rst_n`` in one cycle from the synchroniser in the west strip. At global route the path to the far tiles is about 800 um long and misses setup by 314 ps at SS (run vce-cts-01).
+     - medium
+     - One register at the centre of the array drives every tile's ``rst_n``, so each of the two cycles covers at most half of that distance. The tiles leave reset one cycle later than before, and the minimum length of ``rst_n`` grows from 4 to 5 ``clk`` cycles.
+     - Top testbench resets at the new minimum, the four-state run of the top, and the setup slack of the top's routed database.

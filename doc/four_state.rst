@@ -46,9 +46,9 @@ meaning only on a valid word.
 
 A reset starts at a fixed phase after a rising clock edge and lasts a whole
 number of periods, so it also ends at that phase. The tile has no minimum of
-its own, because its ``rst_n`` comes from the core synchroniser. We hold it
-for the block's minimum of 4 ``clk`` cycles, and one run holds it for a single
-cycle. At the top, ``rst_n`` is held for 4 ``clk`` cycles and ``axi_rst_n``
+its own, because its ``rst_n`` comes from the core reset. We hold it for 4
+``clk`` cycles, and one run holds it for a single cycle. At the top,
+``rst_n`` is held for the minimum of 5 ``clk`` cycles and ``axi_rst_n``
 for 4 ``axi_clk`` cycles (8 ``clk`` cycles). Phases at the top are measured
 from a rising edge of ``axi_clk``, so that 943 ps and 945 ps fall just before
 and just after the ``clk`` edge that has no ``axi_clk`` edge.
@@ -70,7 +70,7 @@ top   ``together``             both low at 1 ps, 236, 472, 943, 945, 1,416 and
                                cycles
 top   ``together_minimum``     both low at 1 ps, 472, 943, 1,416 and 1,887 ps,
                                each released after its own minimum, so the core
-                               leaves reset 4 cycles before the AXI domain
+                               leaves reset 3 cycles before the AXI domain
 top   ``from_zero``            both low from time zero for 8 ``clk`` cycles
 top   ``core_alone``           a power-up reset of both, a write of 1 to CONTROL,
                                then ``rst_n`` alone at 1 ps, 472, 943, 945 and

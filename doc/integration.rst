@@ -30,7 +30,7 @@ Resets
 Both resets are active low and may be asserted and released at any time, with
 no relation to the clocks, because each is synchronised inside the macro in
 assertion and release. The clocks must run while a reset is held.
-``rst_n`` must be held for at least 4 ``clk`` cycles and ``axi_rst_n`` for at
+``rst_n`` must be held for at least 5 ``clk`` cycles and ``axi_rst_n`` for at
 least 4 ``axi_clk`` cycles. Each domain's reset alone is described in the
 specification under Resets.
 

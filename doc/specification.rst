@@ -513,12 +513,14 @@ A ready output is its flop ANDed with the inverse of its domain's synchronised
 reset, so a port stops accepting at the edge at which its logic enters reset.
 Clock-gate enables are forced on during reset wherever the gated registers
 have a reset, so that a gated delay line is cleared, and every valid and first-word flag has a reset. The tiles' ``rst_n``
-is driven from the core synchroniser and registered once more in each tile.
+comes from one more register after the core synchroniser, placed at the
+centre of the array, and is registered once more in each tile. The tiles
+therefore enter and leave reset two cycles after the top's own logic.
 
 =============== ========================================== ======================
 reset           what it does alone                         minimum length
 =============== ========================================== ======================
-``rst_n``       clears the chain, the skid buffers, both   4 ``clk`` cycles
+``rst_n``       clears the chain, the skid buffers, both   5 ``clk`` cycles
                 banks and their bitmaps, the scheduler and
                 the counters. Tones in flight are lost and
                 ``factor_out_valid`` is low. The AXI
@@ -533,8 +535,8 @@ reset           what it does alone                         minimum length
 =============== ========================================== ======================
 
 The minimum lengths cover one edge lost to metastability at the first
-synchroniser flop, the second synchroniser flop, the reset register in each
-tile, and one edge of the gated delay-line clock with its enable forced on.
+synchroniser flop, the second synchroniser flop, the array's reset register,
+the reset register in each tile, and one edge of the gated delay-line clock with its enable forced on.
 A reset may be held for any longer time.
 
 Disable, idle and flush

@@ -15,6 +15,7 @@ module ondol_vce_tb;
   // crossed without its reset: two synchroniser edges, the register edge and
   // the registered ready take about 10 clk cycles, and the rest is margin.
   localparam int AXI_RESET_REACH = 16;
+  localparam int CORE_RESET_MIN = 5;
 
   localparam logic [11:0] CONTROL = 12'h000, FORGET = 12'h004, RANGE = 12'h008, LINES = 12'h00C,
                           STATUS = 12'h010, TONES = 12'h014, MISMATCHES = 12'h018,
@@ -1259,7 +1260,7 @@ module ondol_vce_tb;
       traffic(1);
       begin
         wait_accepted(tone_base[1] + 2);
-        core_reset(4, 0.001);
+        core_reset(CORE_RESET_MIN, 0.001);
       end
     join
     check_counters("reset after word 0");
@@ -1285,7 +1286,7 @@ module ondol_vce_tb;
       begin
         while (tone_output[tone_base[3]] < 0) step();
         step(40);
-        core_reset(4, 0.2);
+        core_reset(CORE_RESET_MIN, 0.2);
       end
     join
     check_counters("reset during the output");
@@ -1299,7 +1300,7 @@ module ondol_vce_tb;
         wait_accepted(tone_base[4] + 4);
         step(110);
         if (in_tone) fail("the reset between tones fell inside a tone");
-        core_reset(4, 0.3);
+        core_reset(CORE_RESET_MIN, 0.3);
       end
     join
     check_counters("reset between tones");
@@ -1447,7 +1448,7 @@ module ondol_vce_tb;
     end
     fork
       begin
-        core_reset(4, 0.05);
+        core_reset(CORE_RESET_MIN, 0.05);
         use_segment(0);
         traffic(0);
       end
@@ -1462,7 +1463,7 @@ module ondol_vce_tb;
         write_reg(CONTROL, 1);
         wait_accepted(tone_base[0] + 10);
         step(30);
-        core_reset(4, 0.2);
+        core_reset(CORE_RESET_MIN, 0.2);
       end
     join
 
@@ -1502,7 +1503,7 @@ module ondol_vce_tb;
         step(60);
         fork
           begin
-            core_reset(4, 0.4);
+            core_reset(CORE_RESET_MIN, 0.4);
             use_segment(3);
             traffic(3);
           end
@@ -1536,7 +1537,7 @@ module ondol_vce_tb;
           while (w_accept < 0) step();
           step(o);
           fork
-            core_reset(4 + o, 0.1 + 0.2 * o);
+            core_reset(CORE_RESET_MIN + o, 0.1 + 0.2 * o);
             begin
               logic [31:0] value;
               logic [1:0] resp;

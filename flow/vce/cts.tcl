@@ -512,7 +512,7 @@ estimate_parasitics -placement
 # Hold is repaired with the scan enable free, so that the chain hops, which
 # the functional mode leaves untimed, are repaired too. Setup on the scan
 # enable tree is a shift-mode matter and stays under case analysis.
-repair_design -slew_margin 30 -cap_margin 20
+repair_electrical -slew_margin 30 -cap_margin 20
 repair_timing -setup
 unset_case_analysis [get_ports scan_enable]
 repair_timing -hold -hold_margin 15

@@ -7,7 +7,7 @@ optimize_mirroring
 
 # Legalization lengthens a few wires past the slew limit; mend them in place
 estimate_parasitics -placement
-repair_design
+repair_electrical
 detailed_placement
 # check_placement stops the stage on an illegal placement
 check_placement -verbose

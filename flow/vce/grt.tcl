@@ -15,7 +15,7 @@ report_slacks
 # Repair on global-route wires, then legalize and reroute what moved. The
 # core reset crosses the die to all sixteen tiles, and the router put it on
 # long runs that read 390 ps slow at this stage, so long wires get repeaters.
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 200
+repair_electrical -slew_margin 30 -cap_margin 20 -max_wire_length 200
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/grt_congestion.rpt
@@ -39,12 +39,8 @@ report_clock_tree core_clk
 report_clock_tree axi_clk
 report_slacks
 
-# Detailed routing only for a top within 350 ps of setup. The bar is far
-# wider than the tile's, because the first routed pass of the top is to show
-# every class of violation before closure, and the core reset's single cycle
-# from the synchroniser to the far tiles misses by 314 ps until the RTL gives
-# it a register stage near the array.
-set setup_limit -350.0
+# Detailed routing only for a top within 100 ps of setup
+set setup_limit -100.0
 set worst [expr {1e12 * [sta::worst_slack_scene [sta::find_scene SS] max]}]
 if {$worst < $setup_limit} {
   save_stage grt_failed

@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 open_stage gpl
 
 estimate_parasitics -placement
-repair_design -verbose
+repair_electrical -verbose
 report_wns
 report_tns
 
@@ -12,6 +12,6 @@ report_wns
 report_tns
 
 # Setup repair can leave slew and load misses behind
-repair_design
+repair_electrical
 
 save_stage resize

@@ -89,6 +89,15 @@ proc read_constraints {} {
   read_routing
 }
 
+# repair_design leaves a net under case analysis alone, which left the scan
+# enable on one net of 3,303 pins with a slew of 67 ns. It is freed for
+# electrical repair only, since its transitions are timed at the scan clock.
+proc repair_electrical {args} {
+  unset_case_analysis [get_ports scan_enable]
+  repair_design {*}$args
+  set_case_analysis 0 [get_ports scan_enable]
+}
+
 proc open_stage {stage} {
   read_db $::build_dir/$stage.odb
   read_constraints

@@ -16,9 +16,10 @@ else
 $(error VCE_TILE_SOURCE is $(VCE_TILE_SOURCE), not routed or placed)
 endif
 
-# Four threads, pinned, so that placement repeats exactly
+# Synthesis on four threads and every OpenROAD stage on eight, pinned, so that
+# each repeats exactly
 VCE_THREADS := 4
-VCE_OPENROAD := openroad -no_init -threads $(VCE_THREADS) -exit
+VCE_OPENROAD := openroad -no_init -threads 8 -exit
 
 VCE_RTL := $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))
 VCE_TILE := $(VCE_VIEWS)/ondol_tile.lef $(VCE_VIEWS)/ondol_tile_SS.lib
@@ -88,9 +89,6 @@ $(eval $(call vce_stage,dpl,$(VCE)/resize.odb))
 $(VCE)/cts.odb: $(TILE)/final_func.txt
 $(eval $(call vce_stage,cts,$(VCE)/dpl.odb))
 
-# Routing on eight threads, pinned as well
-VCE_ROUTE_THREADS := 8
-$(VCE)/grt.odb $(VCE)/route.odb: VCE_OPENROAD := openroad -no_init -threads $(VCE_ROUTE_THREADS) -exit
 $(eval $(call vce_stage,grt,$(VCE)/cts.odb))
 $(eval $(call vce_stage,route,$(VCE)/grt.odb))
 

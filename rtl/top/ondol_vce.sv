@@ -51,6 +51,7 @@ module ondol_vce (
   localparam int TILES = 16;
 
   logic         core_reset_n;
+  logic         array_reset_n;
   logic         axi_reset_n;
 
   logic         enable;
@@ -141,6 +142,13 @@ module ondol_vce (
     .reset_in_n (rst_n),
     .reset_n    (core_reset_n)
   );
+
+  // The tiles take the core reset one cycle later, from a register that the
+  // placer puts between the west strip and the array. A single cycle from
+  // the synchroniser does not reach the far tiles.
+  always_ff @(posedge clk) begin
+    array_reset_n <= core_reset_n;
+  end
 
   ondol_reset_sync u_axi_reset (
     .clk        (axi_clk),
@@ -366,7 +374,7 @@ module ondol_vce (
   for (genvar tile = 0; tile < TILES; tile++) begin : gen_tile
     ondol_tile u_tile (
       .clk               (clk),
-      .rst_n             (core_reset_n),
+      .rst_n             (array_reset_n),
       .chain_in_valid    (chain_valid[tile]),
       .chain_in_first    (chain_first[tile]),
       .chain_in_data     (chain_data[tile]),

@@ -12,7 +12,7 @@ module ondol_vce_four_state_tb;
   localparam real POWER_UP_PHASE_NS = 0.2;
 
   // Minimum reset lengths in clk periods, four of axi_clk for the AXI reset
-  localparam int CORE_RESET_CYCLES = 4;
+  localparam int CORE_RESET_CYCLES = 5;
   localparam int AXI_RESET_CYCLES = 8;
 
   // Every word of the chain leaves factor_out 327 cycles after its tone was
