@@ -1,6 +1,9 @@
 include = "signoff/ondol_vce.limits.toml"
 design = "designs/ondol_vce.json"
 
+# the top's DRC and extraction run over the whole die with sixteen tiles in it
+patience = 3
+
 # the hardened tile's views; CI points this at the views of the placed tile
 [vars]
 tile_views = "build/tile/views"

@@ -107,6 +107,13 @@ set strip_x [expr {[lindex $spine_x 0] - 8}]
 foreach iterm $sram_pins { $iterm disconnect }
 foreach iterm $tile_pins { $iterm disconnect }
 
+# The tiles' reset register at the array's centre gets a branch of its own
+# from the H-tree's centre. On the east tree it was clocked 400 ps after the
+# tiles' registers, which its 430 um path to the far tiles can't afford.
+set array_reset [$block findInst [[odb::dbStringProperty_find $block vce_array_reset] getValue]]
+set array_reset_clock [$array_reset findITerm CLK]
+$array_reset_clock disconnect
+
 # Register trees: the root buffer sits next to its port, and every remaining
 # sink moves below it
 proc register_root {port_net name x y} {
@@ -153,6 +160,11 @@ foreach side {0 1} {
     }
   }
 }
+
+lassign [pin_center $array_reset_clock] x y
+set array_reset_net [clock_net clk_array_reset]
+set array_reset_root [clock_buffer clk_array_reset_root BUFx4f_ASAP7_75t_R [expr {$x + 1}] $y $center_net $array_reset_net]
+$array_reset_clock connect $array_reset_net
 
 # Each tile pin moves to the leaf of its column and half
 foreach iterm $tile_pins {
@@ -248,7 +260,7 @@ puts "[llength $gated] gated clock nets"
 detailed_placement
 set designed 0
 foreach inst [$block getInsts] {
-  if {[regexp {^(clk_trunk|clk_htree|clk_east|clk_spine|clk_west|clk_registers|axi_clk_registers)} [$inst getName]]} {
+  if {[regexp {^(clk_trunk|clk_htree|clk_east|clk_spine|clk_west|clk_registers|clk_array_reset|axi_clk_registers)} [$inst getName]]} {
     $inst setPlacementStatus FIRM
     incr designed
   }
@@ -459,6 +471,14 @@ foreach root $band_roots pins $band_flops {
   balance [$root getName] $root [without_gated $pins] core_clk tile_target
 }
 balance clk_east [$block findInst clk_registers_east_root] $east_flops core_clk tile_target
+
+# The array's reset register leads the tiles' registers by 150 ps, which its
+# path to the far tiles needs more than the shorter one from the synchroniser
+set array_reset_lead 150
+proc array_reset_target {} {
+  return [expr {[tile_target] - $::array_reset_lead}]
+}
+balance clk_array_reset $array_reset_root [sta_pins [list $array_reset_clock]] core_clk array_reset_target
 detailed_placement
 estimate_parasitics -placement
 

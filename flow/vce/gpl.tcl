@@ -42,6 +42,7 @@ set reset_register [lindex $reset_registers 0]
 lassign $array_box x0 y0 x1 y1
 $reset_register setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 $reset_register setPlacementStatus FIRM
+odb::dbStringProperty_create $block vce_array_reset [$reset_register getName]
 puts "gpl: [$reset_register getName] held at the array's centre"
 
 # Not routability driven. At this low density its cell inflation only spreads

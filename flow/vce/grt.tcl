@@ -23,9 +23,12 @@ global_route -end_incremental -congestion_report_file $build_dir/grt_congestion.
 estimate_parasitics -global_routing
 repair_timing -setup
 
-# Hold as in the clock tree stage, with the scan enable free so that the chain
-# hops are repaired too. The margin covers the loss to extraction.
-unset_case_analysis [get_ports scan_enable]
+# Hold in two passes, the functional paths with the scan enable low and the
+# chain hops with it high. Left free, its own paths from the port, which no
+# mode times, stopped the repair at 130 ps with no buffer inserted. The
+# margin covers the loss to extraction.
+repair_timing -hold -hold_margin 15
+set_case_analysis 1 [get_ports scan_enable]
 repair_timing -hold -hold_margin 15
 set_case_analysis 0 [get_ports scan_enable]
 global_route -start_incremental
