@@ -22,6 +22,7 @@ tile-signoff-01   tile      sign-off        +0.5     0          +9.2 FF  0      
                                                                                             7,509 um2, 61.2%
 vce-cts-01        top       global route    -313.9   -1,177     +14.9 FF 0                  14,241 cells synth
 vce-route-01      top       detailed route                                        1         not finished
+vce-cts-02        top       global route    -39.1    -87        +4.8 FF  0                  14,233 cells synth
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -37,8 +38,10 @@ The records:
   route.
 * ``vce-route-01.rst``: the top's first detailed route, down to one
   violation but not ended when this state was recorded.
+* ``vce-cts-02.rst``: the array's reset register on a branch of its own, the
+  buffered scan enable and hold repair by mode, through global route.
 
-``vce_placed.png`` is the placed top of vce-place-02: the sixteen tiles (blue),
+``vce_placed.png`` is the placed top of vce-cts-02: the sixteen tiles (blue),
 the SRAM column against the west edge (green) and the top's cells (red and
 yellow) in the west strip, below the SRAMs and in the east strip.
 
