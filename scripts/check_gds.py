@@ -38,7 +38,12 @@ print(f"top cell {top.name}: {instances} instances of {len(masters)} cells, "
 failures = []
 if instances != components:
     failures.append(f"{instances} instances against {components} components")
+# Masters with no layout in the kit may be named by -rd allow_empty=REGEX
+allowed = globals().get("allow_empty", "")
 empty = sorted(layout.cell(index).name for index in masters if layout.cell(index).is_empty())
+if allowed:
+    print(f"empty cells allowed by '{allowed}': {', '.join(n for n in empty if re.fullmatch(allowed, n)) or 'none'}")
+    empty = [name for name in empty if not re.fullmatch(allowed, name)]
 if empty:
     failures.append(f"{len(empty)} empty cells, such as {', '.join(empty[:3])}")
 

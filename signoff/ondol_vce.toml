@@ -38,6 +38,12 @@ lef = "$tile_views/ondol_tile.lef"
 gds = "build/tile/6_final.gds"
 lib = { slow = "$tile_views/ondol_tile_SS.lib", typical = "$tile_views/ondol_tile_TT.lib", fast = "$tile_views/ondol_tile_FF.lib" }
 
+# the registers are 32-bit words, and no register has a bit above 27
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "the AXI addresses are word addresses, so their two low bits are ignored, and bits 31 to 28 of every register are ignored on a write (interface, register map)"
+
 [[inserted]]
 hold = { scan_enable = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -2,6 +2,19 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_db $build_dir/route.odb
 
+# The clock tree stage named some of its buffers after their output nets. A
+# Verilog netlist can't hold a cell and a net of one name, so such a buffer
+# takes a suffix here.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  if {[$block findNet [$inst getName]] ne "NULL"} {
+    $inst rename [$inst getName]_buffer
+    incr renamed
+  }
+}
+puts "final: $renamed cells renamed apart from their nets"
+
 save_stage 6_final
 write_def $build_dir/6_final.def.partial
 file rename -force $build_dir/6_final.def.partial $build_dir/6_final.def

@@ -117,8 +117,10 @@ $(VCE)/6_final.gds: $(VCE)/6_final.def $(VCE)/klayout.lyt $(TILE)/6_final.gds
 	  -r $(FLOW_HOME)/util/def2stream.py > $(VCE)/gds.log 2>&1 || { tail -n 30 $(VCE)/gds.log; false; }
 	mv $(VCE)/6_final.partial.gds $@
 
+# The fakeram cells are empty in the GDS, as in the merge above
 $(VCE)/gds_check.txt: $(VCE)/6_final.gds $(VCE)/6_final.def scripts/check_gds.py
-	klayout -zz -rd in_gds=$(VCE)/6_final.gds -rd in_def=$(VCE)/6_final.def -r scripts/check_gds.py \
+	klayout -zz -rd in_gds=$(VCE)/6_final.gds -rd in_def=$(VCE)/6_final.def -rd allow_empty='fakeram_.*' \
+	  -r scripts/check_gds.py \
 	  > $@.log 2>&1 || { cat $@.log; false; }
 	mv $@.log $@
 
