@@ -158,10 +158,11 @@ Results
 
 All runs used seed 1, Verilator 5.046 with 4 threads and Icarus 13. The tile
 netlist is the routed tile's ``build/tile/6_final.v`` of 24 December, 23:06
-(SHA-256 starting f0be4f02). The final top netlist does not exist yet, so the
-top ran on a netlist written from the placed database ``build/vce/dpl.odb`` of
-25 December, 02:17 (SHA-256 of the netlist starting 4dac913c), with every
-tile simulated from the tile netlist above.
+(SHA-256 starting f0be4f02). The placed top ran on a netlist written from
+the placed database ``build/vce/dpl.odb`` of 25 December, 02:17 (SHA-256 of
+the netlist starting 4dac913c), and the routed top on its final netlist
+``build/vce/6_final.v`` of run vce-route-02 (SHA-256 starting 31ad8622), each
+with every tile simulated from the tile netlist above.
 
 ============ ========== ======= ========= ======= ======== =======
 level        simulator  cycles  compile   run     peak     result
@@ -169,6 +170,7 @@ level        simulator  cycles  compile   run     peak     result
 tile         Verilator  6,676   80 s      0.1 s   1.0 GB   pass
 tile         Icarus     6,676   11 s      742 s   0.8 GB   pass
 placed top   Verilator  95,416  579 s     186 s   2.7 GB   pass
+routed top   Verilator  95,416  458 s     126 s   2.7 GB   pass
 ============ ========== ======= ========= ======= ======== =======
 
 The whole top target took 12.9 minutes and 2.8 GB, within a budget of 20
@@ -205,7 +207,9 @@ chain  flops  tiles inversions polarity compared mismatches
 All 97,926 scan flops of the top (3,286 of its own and 16 times 5,915 in the
 tiles) are on chains, and the four reset synchroniser flops are left plain.
 An earlier placed database, with 1,577 flops in each of chains 4 and 5,
-passed as well.
+passed as well. The routed top has one flop more on chain 5 (1,573, the
+array's reset register), 97,927 scan flops in all, and every chain passed
+with 0 mismatches and no X.
 
 The self-test, run with Verilator, rejected every broken copy for the expected
 reason.
@@ -227,8 +231,6 @@ of which 234 were X, so the X check was seen to fail as well.
 Open points
 ^^^^^^^^^^^
 
-* The final top netlist has not been simulated, because it does not exist
-  yet. ``scan-shift-vce`` fails until it does.
 * The self-test breaks only the tile. The top's chains go through the same
   code, but no broken top netlist has been run.
 * The X check only works under Icarus, which we ran at the tile level only.

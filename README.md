@@ -9,16 +9,15 @@ It is built as one hard macro on ASAP7 at 1,059.84 MHz (943.5 ps), with six
 SRAM macros and sixteen copies of the hardened tile `ondol_tile` inside the top
 `ondol_vce`.
 
-![placed top level](runs/vce_placed.png)
+![routed top level](runs/vce_routed.png)
 
 The design is **not signed off**. The tile is routed to GDS and its full
 sign-off run ends in SIGNOFF OPEN, with every check passing but the
-register-name match against the RTL (run tile-signoff-01). The top has its
-designed clock trees and is globally routed (run vce-cts-01), but its core
-reset misses setup by 314 ps at global route, and its first detailed route
-was down to one violation but had not ended when this state was recorded
-(run vce-route-01), so the top has no final database, GDS or sign-off run
-yet. Every open item stands in `signoff/pending`.
+register-name match against the RTL (run tile-signoff-01). The top is routed
+to GDS with no routing violation (runs vce-cts-02 and vce-route-02); its
+flow report reads setup -45.9 ps at SS and hold -2.9 ps at SS on the
+extracted layout, so its timing is not closed. Every open item stands in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -31,26 +30,26 @@ global-route parasitics.
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, `rtl` open (140 register names of one queue differ from the RTL after synthesis) | tile-signoff-01, RTL 110c24a |
 | core clock, tile | 943.5 ps, setup and hold met | setup +0.5 ps at SS, hold +9.2 ps at FF, both modes | tile-signoff-01 |
-| core clock, top | 943.5 ps, setup and hold met | setup -313.9 ps at SS at global route (core reset to nine tile `rst_n` pins), hold +14.9 ps at FF | vce-cts-01, f620346 |
+| core clock, top | 943.5 ps, setup and hold met | flow report of the routed top: setup -45.9 ps at SS (port and control paths of the west strip), hold -2.9 ps at SS and +0.5 ps at FF; shift mode met | vce-route-02 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
 | block latency | at most 330 cycles | 327 cycles (FIGURE block_latency_cycles) | top testbench, workload run |
 | rate | one tone per 102 cycles | 102 cycles (FIGURE cycles_per_tone) | top testbench, workload run |
 | tile size | about 24,000 cells | 56,562 cells at synthesis, 2.4 times the plan, 59,215 placed | tile-signoff-01 |
-| top's own size | about 13,000 cells | 14,241 at synthesis | vce-cts-01 |
+| top's own size | about 13,000 cells | 14,233 at synthesis | vce-cts-02 |
 | tile outline and utilisation | 58% | 113.184 x 113.400 um, 61.2% of the core routed | tile-signoff-01 |
-| die outline | near square | 542.160 x 505.980 um | vce-cts-01 |
+| die outline | near square | 542.160 x 505.980 um | vce-cts-02 |
 | channels | at most 12 um | 10.03 um and 10.02 um; margins 11.23 and 11.09 um | vce-place-02 |
 | Vt mix, tile | SLVT <= 35%, RVT >= 30% | RVT 64.8%, LVT 6.4%, SLVT 28.8% routed | tile-route-01 |
-| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 37.0%, LVT 63.0%, SLVT 0 placed | vce-place-02 |
+| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 51.6%, LVT 48.4%, SLVT 0 routed | vce-route-02 |
 | clock, tile | skew within the sign-off bar | insertion 312 ps at SS, spread 25 ps, port registers within 11 ps | tile-signoff-01 |
-| clock, top | strips balanced to the tile | registers 793 ps mean at SS against 762 ps for the tile's registers, spread 98 ps | vce-cts-01 |
+| clock, top | strips balanced to the tile | registers 751 ps mean at SS against 762 ps for the tile's registers; spread 197 ps, of which the array's reset register leads by design by 150 ps | vce-route-02 |
 | IR drop | 2% a rail, 0.5% in the tile | tile 0.29% | tile-signoff-01 |
 | DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced; top not run | tile-signoff-01 |
 | power | recorded | tile 19.4 mW in the workload | tile-signoff-01 |
 | coverage | 90% lines and branches | tile 100% and 100%; top passes | tile-signoff-01, f620346 |
 | mutants | 26 of 30 and 14 of 20 | tile 27 and 16, top passes | tile-signoff-01, f620346 |
-| scan shift | every chain, final netlists | tile: four chains, 0 mismatches; placed top: seven chains through all tiles, 0 mismatches | doc/scan_shift.rst |
-| four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 | doc/four_state.rst |
+| scan shift | every chain, final netlists | tile: four chains, 0 mismatches; routed top: seven chains through all tiles (97,927 scan flops), 0 mismatches | doc/scan_shift.rst, vce-route-02 |
+| four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 (rst_n at its minimum of 5 cycles) | doc/four_state.rst |
 
 ## Layout of the repository
 
