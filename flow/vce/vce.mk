@@ -110,16 +110,21 @@ $(VCE)/klayout.lyt: $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(VCE_TILE)
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
 	  --lef-files $(VCE_LEFS) --reference-dir $(VCE)
 
-$(VCE)/6_final.gds: $(VCE)/6_final.def $(VCE)/klayout.lyt $(TILE)/6_final.gds
-	GDS_ALLOW_EMPTY='fakeram_.*' $(TIME) klayout -zz -rd design_name=ondol_vce -rd in_def=$(VCE)/6_final.def \
+# The tile's DEF and the top's generate vias of the same names with other
+# shapes (VIA45_1_2_58_58), and the merge would draw the tile with the top's.
+# The top's vias are streamed under a prefix, from a copy of its DEF in the
+# same folder, since the .lyt finds the LEFs from there.
+$(VCE)/6_final.gds: $(VCE)/6_final.def $(VCE)/klayout.lyt $(TILE)/6_final.gds flow/vce/rename_vias.py
+	python3 flow/vce/rename_vias.py vce_ $(VCE)/6_final.def $(VCE)/6_final_stream.def
+	GDS_ALLOW_EMPTY='fakeram_.*' $(TIME) klayout -zz -rd design_name=ondol_vce -rd in_def=$(VCE)/6_final_stream.def \
 	  -rd in_files="$(VCE_GDS)" -rd seal_file= -rd layer_map= \
 	  -rd tech_file=$(VCE)/klayout.lyt -rd out_file=$(VCE)/6_final.partial.gds \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(VCE)/gds.log 2>&1 || { tail -n 30 $(VCE)/gds.log; false; }
 	mv $(VCE)/6_final.partial.gds $@
 
 # The fakeram cells are empty in the GDS, as in the merge above
-$(VCE)/gds_check.txt: $(VCE)/6_final.gds $(VCE)/6_final.def scripts/check_gds.py
-	klayout -zz -rd in_gds=$(VCE)/6_final.gds -rd in_def=$(VCE)/6_final.def -rd allow_empty='fakeram_.*' \
+$(VCE)/gds_check.txt: $(VCE)/6_final.gds scripts/check_gds.py
+	klayout -zz -rd in_gds=$(VCE)/6_final.gds -rd in_def=$(VCE)/6_final_stream.def -rd allow_empty='fakeram_.*' \
 	  -r scripts/check_gds.py \
 	  > $@.log 2>&1 || { cat $@.log; false; }
 	mv $@.log $@
