@@ -23,6 +23,8 @@ tile-signoff-01   tile      sign-off        +0.5     0          +9.2 FF  0      
 vce-cts-01        top       global route    -313.9   -1,177     +14.9 FF 0                  14,241 cells synth
 vce-route-01      top       detailed route                                        1         not finished
 vce-cts-02        top       global route    -39.1    -87        +4.8 FF  0                  14,233 cells synth
+vce-route-02      top       GDS             -45.9    -350       -2.9 SS  0        0         20,614 cells
+vce-signoff-01    top       sign-off        -45.9               -2.0     0                  DRC not finished
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -40,6 +42,11 @@ The records:
   violation but not ended when this state was recorded.
 * ``vce-cts-02.rst``: the array's reset register on a branch of its own, the
   buffered scan enable and hold repair by mode, through global route.
+* ``vce-route-02.rst``: the top's detailed route without violations.
+* ``vce-signoff-01.rst``: the first sign-off runs of the routed top, the via
+  clash in its GDS, and its flat timing.
+
+``vce_routed.png`` is the routed top of vce-route-02.
 
 ``vce_placed.png`` is the placed top of vce-cts-02: the sixteen tiles (blue),
 the SRAM column against the west edge (green) and the top's cells (red and

@@ -4,6 +4,10 @@ design = "designs/ondol_vce.json"
 # the top's DRC and extraction run over the whole die with sixteen tiles in it
 patience = 3
 
+# the chip divides clk by two for axi_clk, so the two keep a fixed phase and
+# the paths between them are timed as synchronous ones
+related_clocks = [["axi_clk", "core_clk"]]
+
 # the hardened tile's views; CI points this at the views of the placed tile
 [vars]
 tile_views = "build/tile/views"

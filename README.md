@@ -15,8 +15,9 @@ The design is **not signed off**. The tile is routed to GDS and its full
 sign-off run ends in SIGNOFF OPEN, with every check passing but the
 register-name match against the RTL (run tile-signoff-01). The top is routed
 to GDS with no routing violation (runs vce-cts-02 and vce-route-02); its
-flow report reads setup -45.9 ps at SS and hold -2.9 ps at SS on the
-extracted layout, so its timing is not closed. Every open item stands in
+first sign-off runs read setup -45.9 ps at SS and hold -2.0 ps, find
+`test_mode` unbuffered, and did not take DRC to the end (run
+vce-signoff-01), so its timing is not closed and it is not signed off. Every open item stands in
 `signoff/pending`.
 
 ## Targets and results
@@ -29,6 +30,7 @@ global-route parasitics.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, `rtl` open (140 register names of one queue differ from the RTL after synthesis) | tile-signoff-01, RTL 110c24a |
+| top sign-off | SIGNOFF PASS | not signed off: 17 checks pass; slack (setup -45.9 ps, hold -2.0 ps) and electrical (`test_mode` unbuffered) open; lvs to be judged again on the GDS streamed with prefixed vias; DRC not run to completion | vce-signoff-01 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +0.5 ps at SS, hold +9.2 ps at FF, both modes | tile-signoff-01 |
 | core clock, top | 943.5 ps, setup and hold met | flow report of the routed top: setup -45.9 ps at SS (port and control paths of the west strip), hold -2.9 ps at SS and +0.5 ps at FF; shift mode met | vce-route-02 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
@@ -44,7 +46,7 @@ global-route parasitics.
 | clock, tile | skew within the sign-off bar | insertion 312 ps at SS, spread 25 ps, port registers within 11 ps | tile-signoff-01 |
 | clock, top | strips balanced to the tile | registers 751 ps mean at SS against 762 ps for the tile's registers; spread 197 ps, of which the array's reset register leads by design by 150 ps | vce-route-02 |
 | IR drop | 2% a rail, 0.5% in the tile | tile 0.29% | tile-signoff-01 |
-| DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced; top not run | tile-signoff-01 |
+| DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced; top: first GDS drew the tiles with the top's via (fixed), DRC not run to completion | tile-signoff-01, vce-signoff-01 |
 | power | recorded | tile 19.4 mW in the workload | tile-signoff-01 |
 | coverage | 90% lines and branches | tile 100% and 100%; top passes | tile-signoff-01, f620346 |
 | mutants | 26 of 30 and 14 of 20 | tile 27 and 16, top passes | tile-signoff-01, f620346 |
