@@ -36,6 +36,9 @@ crossings   2        pass, with ``axi_clk`` and ``core_clk`` declared related
 slack       1        open: setup -45.9 ps at SS (11 endpoints), hold -2.0 ps
                      at SS, TT and FF (3 endpoints)
 electrical  1        open: ``test_mode`` is unbuffered
+lvs         1 and 2  run 1: the tiles not drawn as in their library; run 2,
+                     on the GDS streamed again: pass, metal and vias traced
+                     to every pin (the kit has no device deck)
 drc         none     not run to completion
 =========== ======== =====================================================
 
@@ -77,6 +80,23 @@ not been read yet. It reads hold
 -45.9 ps at 46 endpoints, all at the top's input ports: in the flat session
 the port budgets count from the mean arrival over every register, the tiles'
 included, which is earlier than the top's own. Shift mode at SS passes.
+
+At FF both modes read hold -6.7 ps at nine registers of tile 0, each fed by a
+register of the chain feed (functional mode adds the three AXI inputs above).
+The top's sign-off, which times the tile by its Liberty view, passes these
+hops at FF, so the tile's view reads these hops better than the flat netlist
+does, and the top needs more hold margin at tile 0's inputs.
+
+================ ============ ========== ========== ===========
+session          setup WNS    violators  hold WNS   violators
+================ ============ ========== ========== ===========
+SS func          -45.9 ps     26         -45.9 ps   46
+SS shift         +2,972.8 ps  0          +4.5 ps    0
+FF func          +184.6 ps    0          -6.7 ps    12
+FF shift         +3,572.1 ps  0          -6.7 ps    9
+================ ============ ========== ========== ===========
+
+Each session held about 13 GB and took 8 to 13 minutes.
 
 Not run
 -------

@@ -30,7 +30,7 @@ global-route parasitics.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 checks pass, `rtl` open (140 register names of one queue differ from the RTL after synthesis) | tile-signoff-01, RTL 110c24a |
-| top sign-off | SIGNOFF PASS | not signed off: 17 checks pass; slack (setup -45.9 ps, hold -2.0 ps) and electrical (`test_mode` unbuffered) open; lvs to be judged again on the GDS streamed with prefixed vias; DRC not run to completion | vce-signoff-01 |
+| top sign-off | SIGNOFF PASS | not signed off: 18 checks pass; slack (setup -45.9 ps, hold -2.0 ps) and electrical (`test_mode` unbuffered) open; lvs passes on the GDS streamed with prefixed vias; DRC not run to completion | vce-signoff-01 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +0.5 ps at SS, hold +9.2 ps at FF, both modes | tile-signoff-01 |
 | core clock, top | 943.5 ps, setup and hold met | flow report of the routed top: setup -45.9 ps at SS (port and control paths of the west strip), hold -2.9 ps at SS and +0.5 ps at FF; shift mode met | vce-route-02 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
@@ -51,6 +51,7 @@ global-route parasitics.
 | coverage | 90% lines and branches | tile 100% and 100%; top passes | tile-signoff-01, f620346 |
 | mutants | 26 of 30 and 14 of 20 | tile 27 and 16, top passes | tile-signoff-01, f620346 |
 | scan shift | every chain, final netlists | tile: four chains, 0 mismatches; routed top: seven chains through all tiles (97,927 scan flops), 0 mismatches | doc/scan_shift.rst, vce-route-02 |
+| flat timing | met across the hierarchy at SS and FF | SS func: setup -45.9 ps, hold -45.9 ps at input ports; FF: hold -6.7 ps at tile 0's inputs from the chain feed; SS shift passes | vce-signoff-01 |
 | four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 (rst_n at its minimum of 5 cycles) | doc/four_state.rst |
 
 ## Layout of the repository
