@@ -36,6 +36,8 @@ crossings   2        pass, with ``axi_clk`` and ``core_clk`` declared related
 slack       1        open: setup -45.9 ps at SS (11 endpoints), hold -2.0 ps
                      at SS, TT and FF (3 endpoints)
 electrical  1        open: ``test_mode`` is unbuffered
+ir          2        open: 2.04% on VDD and 2.06% on VSS against 1.5%,
+                     worst at the west edge
 lvs         1 and 2  run 1: the tiles not drawn as in their library; run 2,
                      on the GDS streamed again: pass, metal and vias traced
                      to every pin (the kit has no device deck)
@@ -69,6 +71,17 @@ paths of the top, with its registers spread over 211 ps.
 **Hold.** Three AXI write-data registers miss by up to 2.0 ps from their
 ports at every corner. In the flat session the register's clock arrives
 113 ps after the mean from which the port budget counts.
+
+**IR drop.** The static drop reaches 2.04% on VDD and 2.06% on VSS against
+the top's share of 1.5%, with the worst points at the west edge: a corner-turn
+SRAM at x = 9 um and a hold buffer at x = 1 um. The supplies enter over the
+25 pin shapes on M9, and the west strip, with all six SRAMs and most of the
+top's logic, lies at the die's edge. The grid there was not looked at further
+in this pass.
+
+Checks that the second run had not reported when this record was written
+(routing, macros, clocks, levels, goals and the constraint checks) keep their
+earlier rows in the open items.
 
 Flat timing
 -----------
