@@ -45,7 +45,7 @@ global-route parasitics.
 | Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 51.6%, LVT 48.4%, SLVT 0 routed | vce-route-02 |
 | clock, tile | skew within the sign-off bar | insertion 312 ps at SS, spread 25 ps, port registers within 11 ps | tile-signoff-01 |
 | clock, top | strips balanced to the tile | registers 751 ps mean at SS against 762 ps for the tile's registers; spread 197 ps, of which the array's reset register leads by design by 150 ps | vce-route-02 |
-| IR drop | 2% a rail, 0.5% in the tile | tile 0.29%; top 2.04% VDD, 2.06% VSS against its 1.5% | tile-signoff-01 |
+| IR drop | 2% a rail, 0.5% in the tile | tile 0.29%; top 2.04% VDD, 2.06% VSS against its 1.5% | tile-signoff-01, vce-signoff-01 |
 | DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced; top: first GDS drew the tiles with the top's via (fixed), DRC not run to completion | tile-signoff-01, vce-signoff-01 |
 | power | recorded | tile 19.4 mW in the workload | tile-signoff-01 |
 | coverage | 90% lines and branches | tile 100% and 100%; top passes | tile-signoff-01, f620346 |
