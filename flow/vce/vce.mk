@@ -125,11 +125,19 @@ $(VCE)/swap.odb: $(VCE)/eco.odb $(VCE)/swap.sha
 	$(TIME) $(VCE_OPENROAD) flow/vce/swap.tcl > $(VCE)/swap.log 2>&1 || { tail -n 30 $(VCE)/swap.log; false; }
 	@grep '^swap' $(VCE)/swap.log
 
+# Output ports' hold in shift mode at FF, mended by slower twins in place
+$(VCE)/port_hold.sha: FORCE $(VCE_TILE)
+	$(call content_stamp,$(VCE_SETUP) flow/vce/port_hold.tcl constraints/ondol_vce.shift.sdc)
+
+$(VCE)/port_hold.odb: $(VCE)/swap.odb $(VCE)/port_hold.sha
+	$(TIME) $(VCE_OPENROAD) flow/vce/port_hold.tcl > $(VCE)/port_hold.log 2>&1 || { tail -n 30 $(VCE)/port_hold.log; false; }
+	@grep '^port_hold' $(VCE)/port_hold.log
+
 # Final database, DEF, netlist and parasitics
 $(VCE)/final.sha: FORCE $(VCE_TILE)
 	$(call content_stamp,$(VCE_SETUP) flow/vce/final.tcl)
 
-$(VCE)/6_final.odb $(VCE)/6_final.def $(VCE)/6_final.v $(VCE)/6_final.spef &: $(VCE)/swap.odb $(VCE)/final.sha
+$(VCE)/6_final.odb $(VCE)/6_final.def $(VCE)/6_final.v $(VCE)/6_final.spef &: $(VCE)/port_hold.odb $(VCE)/final.sha
 	$(TIME) $(VCE_OPENROAD) flow/vce/final.tcl > $(VCE)/final.log 2>&1 || { tail -n 30 $(VCE)/final.log; false; }
 	@tail -n 1 $(VCE)/final.log
 
@@ -182,11 +190,12 @@ $(VCE)/scan_check_final.txt: $(VCE)/6_final.odb flow/vce/scan_check.tcl $(VCE_SE
 $(VCE)/vce_routed.png: $(VCE)/6_final.odb flow/vce/image.py
 	openroad -python -no_splash -exit flow/vce/image.py $(VCE)/6_final.odb $@
 
-.PHONY: vce-cts vce-route vce-eco vce-swap vce-final
+.PHONY: vce-cts vce-route vce-eco vce-swap vce-port-hold vce-final
 vce-cts: $(VCE)/cts.odb
 vce-route: $(VCE)/route.odb
 vce-eco: $(VCE)/eco.odb
 vce-swap: $(VCE)/swap.odb
+vce-port-hold: $(VCE)/port_hold.odb
 vce-final: $(VCE)/6_final.gds $(VCE)/gds_check.txt $(VCE)/final_func.txt $(VCE)/final_shift.txt \
   $(VCE)/vt_final.txt $(VCE)/check_final.txt $(VCE)/scan_check_final.txt $(VCE)/vce_routed.png
 
