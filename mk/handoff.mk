@@ -1,10 +1,17 @@
 # Hand-off views of both levels for chip integration
 
-# content_stamp, FORCE, TILE, TILE_SETUP, TILE_VIEWS, TILE_VIEW_INPUTS, VCE,
+# content_stamp, FORCE, TILE, TILE_SETUP, TILE_VIEWS, VCE,
 # VCE_VIEWS and VCE_SETUP come from the root Makefile and flow/vce/vce.mk
 
 HANDOFF ?= build/handoff
 VCE_BUILD ?= $(VCE)
+# The builds that are handed off: by default the tile's and the top's own,
+# and for handoff-vt those of the leakage ECOs
+HANDOFF_TILE_BUILD ?= $(TILE)
+HANDOFF_TILE_VIEW_DIR ?= $(TILE_VIEWS)
+HANDOFF_VCE_VIEW_DIR ?= $(VCE_VIEWS)
+HANDOFF_TILE_VIEW_INPUTS := $(HANDOFF_TILE_BUILD)/6_final.odb $(HANDOFF_TILE_BUILD)/6_final.spef \
+  flow/tile/views.tcl $(TILE_SETUP)
 HANDOFF_TILE := $(HANDOFF)/ondol_tile
 HANDOFF_VCE := $(HANDOFF)/ondol_vce
 HANDOFF_OPENROAD := openroad -no_init -threads 2 -exit
@@ -27,23 +34,23 @@ handoff-vce: $(HANDOFF_VCE_FILES)
 # prerequisites, so that a hand-off never starts the flow that builds them.
 # What is hashed must exist, so a missing input fails here.
 $(HANDOFF)/ondol_tile.sha: FORCE
-	$(call content_stamp,$(TILE)/6_final.gds $(TILE_VIEWS)/ondol_tile.lef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/ondol_tile_$(corner).lib) \
-	  $(TILE_VIEWS)/ondol_tile.v $(TILE_VIEWS)/ondol_tile_SS.spef)
+	$(call content_stamp,$(HANDOFF_TILE_BUILD)/6_final.gds $(HANDOFF_TILE_VIEW_DIR)/ondol_tile.lef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEW_DIR)/ondol_tile_$(corner).lib) \
+	  $(HANDOFF_TILE_VIEW_DIR)/ondol_tile.v $(HANDOFF_TILE_VIEW_DIR)/ondol_tile_SS.spef)
 
 $(HANDOFF)/ondol_vce.sha: FORCE
 	$(call content_stamp,$(VCE_BUILD)/6_final.gds $(VCE_BUILD)/6_final.v $(VCE_BUILD)/6_final.spef)
 
 $(HANDOFF)/ondol_vce_views.sha: FORCE
 	$(call content_stamp,$(VCE_BUILD)/6_final.odb $(VCE_BUILD)/6_final.spef flow/vce/views.tcl $(VCE_SETUP) \
-	  $(VCE_VIEWS)/ondol_tile_TT.lib $(VCE_VIEWS)/ondol_tile_FF.lib)
+	  $(HANDOFF_VCE_VIEW_DIR)/ondol_tile_TT.lib $(HANDOFF_VCE_VIEW_DIR)/ondol_tile_FF.lib)
 
 $(HANDOFF)/ondol_tile_sdc.sha: FORCE
-	$(call content_stamp,$(TILE)/6_final.odb $(TILE)/6_final.spef $(TILE_SETUP) scripts/handoff_sdc.tcl)
+	$(call content_stamp,$(HANDOFF_TILE_BUILD)/6_final.odb $(HANDOFF_TILE_BUILD)/6_final.spef $(TILE_SETUP) scripts/handoff_sdc.tcl)
 
 $(HANDOFF)/ondol_vce_sdc.sha: FORCE
 	$(call content_stamp,$(VCE_BUILD)/6_final.odb $(VCE_BUILD)/6_final.spef $(VCE_SETUP) \
-	  $(VCE_VIEWS)/ondol_tile_FF.lib scripts/handoff_sdc.tcl)
+	  $(HANDOFF_VCE_VIEW_DIR)/ondol_tile_FF.lib scripts/handoff_sdc.tcl)
 
 # $(1) files that must each be newer than every file of $(2)
 define handoff_newer
@@ -56,14 +63,14 @@ endef
 # they are made from. The views keep a copy of the SPEF for each corner, and
 # the slow corner's serves.
 $(HANDOFF_TILE_VIEWS) &: $(HANDOFF)/ondol_tile.sha
-	$(call handoff_newer,$(TILE_VIEWS)/ondol_tile.lef $(TILE_VIEWS)/ondol_tile.v $(TILE_VIEWS)/ondol_tile_SS.spef \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/ondol_tile_$(corner).lib),$(TILE_VIEW_INPUTS))
-	$(call handoff_newer,$(TILE)/6_final.gds,$(TILE)/6_final.odb $(TILE)/6_final.def)
+	$(call handoff_newer,$(HANDOFF_TILE_VIEW_DIR)/ondol_tile.lef $(HANDOFF_TILE_VIEW_DIR)/ondol_tile.v $(HANDOFF_TILE_VIEW_DIR)/ondol_tile_SS.spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEW_DIR)/ondol_tile_$(corner).lib),$(HANDOFF_TILE_VIEW_INPUTS))
+	$(call handoff_newer,$(HANDOFF_TILE_BUILD)/6_final.gds,$(HANDOFF_TILE_BUILD)/6_final.odb $(HANDOFF_TILE_BUILD)/6_final.def)
 	@mkdir -p $(HANDOFF_TILE)
-	cp $(TILE)/6_final.gds $(HANDOFF_TILE)/ondol_tile.gds
-	cp $(TILE_VIEWS)/ondol_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEWS)/ondol_tile_$(corner).lib) \
-	  $(TILE_VIEWS)/ondol_tile.v $(HANDOFF_TILE)
-	cp $(TILE_VIEWS)/ondol_tile_SS.spef $(HANDOFF_TILE)/ondol_tile.spef
+	cp $(HANDOFF_TILE_BUILD)/6_final.gds $(HANDOFF_TILE)/ondol_tile.gds
+	cp $(HANDOFF_TILE_VIEW_DIR)/ondol_tile.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_TILE_VIEW_DIR)/ondol_tile_$(corner).lib) \
+	  $(HANDOFF_TILE_VIEW_DIR)/ondol_tile.v $(HANDOFF_TILE)
+	cp $(HANDOFF_TILE_VIEW_DIR)/ondol_tile_SS.spef $(HANDOFF_TILE)/ondol_tile.spef
 
 # The top's layout, netlist and parasitics are those of its final stage
 $(HANDOFF_VCE)/ondol_vce.gds $(HANDOFF_VCE)/ondol_vce.v $(HANDOFF_VCE)/ondol_vce.spef &: $(HANDOFF)/ondol_vce.sha
@@ -92,18 +99,25 @@ define handoff_sdc
 endef
 
 $(HANDOFF_TILE)/ondol_tile.%.sdc: $(HANDOFF)/ondol_tile_sdc.sha constraints/ondol_tile.%.sdc
-	$(call handoff_sdc,tile,$*,SDC_SOURCE=$(TILE))
+	$(call handoff_sdc,tile,$*,SDC_SOURCE=$(HANDOFF_TILE_BUILD))
 
 $(HANDOFF_VCE)/ondol_vce.%.sdc: $(HANDOFF)/ondol_vce_sdc.sha constraints/ondol_vce.%.sdc
-	$(call handoff_sdc,vce,$*,VCE_BUILD=$(VCE_BUILD) VCE_VIEWS=$(VCE_VIEWS))
+	$(call handoff_sdc,vce,$*,VCE_BUILD=$(VCE_BUILD) VCE_VIEWS=$(HANDOFF_VCE_VIEW_DIR))
 
 # Timing views of the top, one corner a session, and the abstract from the
 # slow one
 define handoff_vce_view
 $(1) &: $(HANDOFF)/ondol_vce_views.sha
-	VCE_BUILD=$(VCE_BUILD) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_VCE) $(HANDOFF_OPENROAD) flow/vce/views.tcl \
+	VCE_BUILD=$(VCE_BUILD) VCE_VIEWS=$(HANDOFF_VCE_VIEW_DIR) VIEW_CORNER=$(2) VIEW_DIR=$(HANDOFF_VCE) $(HANDOFF_OPENROAD) flow/vce/views.tcl \
 	  > $(HANDOFF)/ondol_vce_$(2).log 2>&1 || { tail -n 30 $(HANDOFF)/ondol_vce_$(2).log; false; }
 endef
 $(eval $(call handoff_vce_view,$(HANDOFF_VCE)/ondol_vce_SS.lib $(HANDOFF_VCE)/ondol_vce.lef,SS))
 $(eval $(call handoff_vce_view,$(HANDOFF_VCE)/ondol_vce_TT.lib,TT))
 $(eval $(call handoff_vce_view,$(HANDOFF_VCE)/ondol_vce_FF.lib,FF))
+
+# The same views of the leakage ECOs' final databases, into build/handoff-vt:
+# the ECO'd tile with its own views, and the ECO'd top read with them
+.PHONY: handoff-vt
+handoff-vt:
+	$(MAKE) handoff HANDOFF=build/handoff-vt HANDOFF_TILE_BUILD=build/tile-vt \
+	  HANDOFF_TILE_VIEW_DIR=build/tile-vt/views VCE_BUILD=build/vce-vt HANDOFF_VCE_VIEW_DIR=build/tile-vt/views

@@ -47,6 +47,16 @@ read_leakage
 # afterwards confirms the other.
 read_design $start_dir/6_final.odb $start_dir/6_final.spef $repo_dir/constraints/ondol_vce.func.sdc
 
+# The tile's view gives its clock-to-output arcs at an ideal transition on
+# its clock pin, where the top's tree brings 86 to 120 ps at SS. On the worst
+# tile-launched path flat timing read the arc 26.7 ps longer than the view
+# (tile 15, 119.7 ps at its clock pin, 514.0 ps in the view with the SDC's
+# late derate of 1.05), and the first leakage ECO, held to +10 ps here, left
+# that path at -12.8 ps flat. So the ECO derates the tiles' arcs late by
+# 1.11 in place of 1.05, which adds 29 ps to that arc. Only this session
+# carries the derate; the reports below and the sign-off read the SDC alone.
+set_timing_derate -late -cell_delay 1.11 [get_lib_cells */ondol_tile]
+
 # Limits
 # No new violation: setup at SS keeps its start slack up to 10 ps, hold at FF
 # up to 6 ps. A negative start would leave no batch that could pass.
