@@ -235,26 +235,67 @@ Results on the routed top
 -------------------------
 
 ``make flat-timing`` on the final netlists and SPEF of both levels, each
-session with four threads.
+session with four threads. The column vce-signoff-06 is the top of
+vce-eco-03 after the output ports' hold swaps (``flow/vce/port_hold.tcl``),
+the database that the sign-off runs of vce-signoff-06 read.
 
-================ ======================== ======================== ======================== ==================
-session          run vce-route-02         run vce-eco-01           run vce-eco-03           time, peak (eco-03)
-================ ======================== ======================== ======================== ==================
-SS func          setup -45.9 ps (26),     setup -3.0 ps (16),      pass, setup +14.4 ps,    1,022 s, 14.3 GB
-                 hold -45.9 ps (46)       hold -10.1 ps (13)       hold +27.4 ps
-SS shift         pass, hold +4.5 ps       pass, hold +36.0 ps      pass, hold +32.8 ps      720 s, 14.3 GB
-FF func          hold -6.7 ps (12)        pass, hold +2.8 ps       pass, hold +2.4 ps       1,104 s, 14.3 GB
-FF shift         hold -6.7 ps (9)         pass, hold +2.8 ps       hold -5.3 ps (1)         804 s, 14.3 GB
-================ ======================== ======================== ======================== ==================
+================ ==================== ==================== ==================== ==================== ===============
+session          run vce-route-02     run vce-eco-01       run vce-eco-03       vce-signoff-06       time, peak
+                                                                                                     (signoff-06)
+================ ==================== ==================== ==================== ==================== ===============
+SS func          setup -45.9 ps (26), setup -3.0 ps (16),  pass, setup +14.4,   pass, setup +14.4,   952 s, 14.3 GB
+                 hold -45.9 ps (46)   hold -10.1 ps (13)   hold +27.4 ps        hold +27.4 ps
+SS shift         pass, hold +4.5 ps   pass, hold +36.0 ps  pass, hold +32.8 ps  pass, hold +32.8 ps  667 s, 14.3 GB
+FF func          hold -6.7 ps (12)    pass, hold +2.8 ps   pass, hold +2.4 ps   pass, hold +2.4 ps   927 s, 14.4 GB
+FF shift         hold -6.7 ps (9)     pass, hold +2.8 ps   hold -5.3 ps (1)     pass, hold +2.4 ps   679 s, 14.3 GB
+================ ==================== ==================== ==================== ==================== ===============
 
-The sessions on the top of vce-eco-03 ran as single sessions by the command
-above with two threads, beside the sign-off runs, since ``make flat-timing``
-was twice stopped by the kernel out of memory there. Each functional session
-left out the seven scan inputs that only the cut ``scan_in`` ports reach.
-The one miss at FF in shift mode is the output ``s_axi_bresp[0]``, the miss
-that the top's sign-off reads at -2.0 ps (vce-signoff-05): here its budget
-counts from a register inside tile 9 at 412.3 ps, since the flat mean takes
-in the tiles' registers, against 409.0 ps in the sign-off.
+On vce-eco-03 the sessions ran one at a time by the command above with two
+threads, beside the sign-off runs, since ``make flat-timing`` was twice
+stopped by the kernel out of memory there. On vce-signoff-06 they ran one at
+a time with four threads as ``make flat-timing`` runs them, each started
+again after the kernel stopped it for memory beside the two sign-off runs.
+Each functional session left out the seven scan inputs that only the cut
+``scan_in`` ports reach. The one miss of vce-eco-03, at FF in shift mode, was
+the output ``s_axi_bresp[0]``, the miss that the top's sign-off read at
+-2.0 ps (vce-signoff-05): here its budget counted from a register inside
+tile 9 at 412.3 ps, since the flat mean takes in the tiles' registers,
+against 409.0 ps in the sign-off. The port hold stage's slower output buffer
+(+21 ps) closed it; the worst hold at FF in shift mode is now a hop inside
+the chain, +2.4 ps.
+
+The leakage ECOs' hierarchy
+---------------------------
+
+``make flat-timing-vt`` times the ECO'd tile of tile-vt-02 in all sixteen
+places of the ECO'd top. The column vce-vt-02 is the top's leakage ECO run
+again on the top of vce-signoff-06, with the tiles' clock-to-output arcs
+derated in the ECO's own session (below).
+
+================ ============================ ============================
+session          vce-vt-01                    vce-vt-02
+================ ============================ ============================
+SS func          setup -12.8 ps (1)           pass, setup +8.4 ps, hold +38.8 ps
+SS shift         not run                      pass, hold +38.8 ps
+FF func          pass, hold +2.4 ps           pass, hold +2.4 ps
+FF shift         hold -3.4 ps (1)             pass, hold +2.4 ps
+================ ============================ ============================
+
+The setup miss of vce-vt-01 was the hop from tile 15 into the output stage
+(``gen_tile[15].u_tile/chain_out_valid`` to
+``u_output_stage/factor_out_data[94]``), whose cells in the output stage the
+ECO had moved to RVT; the record vce-vt-01 named the wrong endpoint. The
+top's own session with the tile's view reads that path at +15.3 ps, and
+the flat session at -12.8 ps. The whole difference lies in the tile's arc
+from ``clk`` to ``chain_out_valid``: the view gives 514.0 ps at SS, and the
+flat session 540.7 ps from the tile's clock pin to its output. The view is
+written with an ideal transition on the tile's clock pin, where the top's
+tree brings 86 to 120 ps at SS (119.7 ps at tile 15), which slows the
+tile's first clock buffers. The leakage ECO now derates the tiles' arcs late
+by 1.11 in place of the SDC's 1.05 in its own session, which adds 29 ps to
+that arc, and so keeps 10 more LVT cells. The worst setup flat is then a
+path inside tile 15 (+8.4 ps, against +12.0 ps in the ECO'd tile's own
+sign-off).
 
 Counts of violating endpoints are in brackets. On the database after the
 ECO, the 16 setup misses at SS are one register inside each tile (the worst
@@ -275,3 +316,10 @@ Open points
   misses at input ports come from that difference and are not seen by the
   top's sign-off.
 * Only SS and FF are run. TT is not.
+* The tile's views are written with an ideal transition on its clock pin,
+  while the top's tree brings 86 to 120 ps there at SS. Paths launched in a
+  tile then read up to 27 ps later flat than at the top, and the tile's
+  inputs see their capture clock later too. Only the top's leakage ECO
+  allows for it, by a derate in its own session; the top's own flow and
+  its sign-off read the views as written. A view written at the top's
+  clock transition would need the top's ECO and sign-off again.

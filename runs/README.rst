@@ -55,6 +55,10 @@ vce-signoff-05    top       sign-off        +9.7                -2.0 FF  0      
                                                                                             mode; rest passes
 vce-vt-01         top       sign-off        +1.2                -0.1 FF  0        0         leakage 0.785 to
                                                                                             0.777 mW; one miss
+vce-signoff-06    top       sign-off, no    +9.7                +6.3 FF  0                  port hold swaps; 26
+                            DRC verdict                                                     pass, none fails
+vce-vt-02         top       sign-off, no    +1.2                +9.9 FF  0                  tiles' arcs derated;
+                            DRC verdict                                                     27 pass, none fails
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -102,8 +106,14 @@ The records:
   hold miss in shift mode left.
 * ``vce-vt-01.rst``: the top's leakage ECO on the ECO'd tile's views, and its
   sign-off.
+* ``vce-signoff-06.rst``: the port hold stage that mends that miss in place,
+  the sign-off runs of the result (stopped in DRC) and its flat timing.
+* ``vce-vt-02.rst``: the top's leakage ECO run again on that top, with the
+  tiles' arcs derated after the cause of its flat setup miss, its sign-off
+  run (stopped in DRC) and its flat timing.
 
-``vce_routed.png`` is the final top of vce-eco-03, drawn by
+``vce_routed.png`` is the final top of vce-signoff-06 (vce-eco-03 with the
+two output buffers swapped in place, which the picture can't show), drawn by
 ``flow/vce/image.py`` in the colours of ``vce_placed.png`` below.
 
 ``vce_drop_VDD.png`` and ``vce_drop_VSS.png`` are the static drop maps of

@@ -84,3 +84,9 @@ the ECO moved to RVT. The ECO's own session held setup there to its +10 ps
 limit, and the base hierarchy meets setup flat by 14.4 ps. The difference
 between the flat session and the ECO's session on this path has not been
 looked into.
+
+Correction: the paragraph above names the wrong endpoint. The report lists
+the worst path of each group, and ``u_axi_regs.last_tone[10]`` is the worst
+of the ``axi_clk`` group at +93.7 ps. The one miss, -12.8 ps, is the hop
+from ``gen_tile[15].u_tile/chain_out_valid`` into
+``u_output_stage/factor_out_data[94]``. The record vce-vt-02 gives its cause.

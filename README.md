@@ -15,12 +15,19 @@ The design is **not signed off**. The tile is signed off: on the frozen RTL
 its full sign-off run ends in SIGNOFF PASS (run tile-signoff-02), and so
 does that of its leakage ECO (tile-vt-02). The top, built again on the
 signed-off tile (vce-route-03) and taken through its ECO and flavour swaps
-(vce-eco-03), passes every check of its full sign-off run but one slack item
-(vce-signoff-05): in shift mode the output `s_axi_bresp[0]` misses hold at
-FF by 2.0 ps. DRC, routing, LVS, IR drop (1.34%), clock skew and every other
-item pass. The top's leakage ECO (vce-vt-01) takes that output to -0.1 ps,
-and its own sign-off run passes every other check, the leakage goal
-included. Every open item stands in `signoff/pending`.
+(vce-eco-03), missed one slack item in its last complete sign-off run
+(vce-signoff-05): hold at FF in shift mode at the output `s_axi_bresp[0]`,
+by 2.0 ps. A new stage swaps the slower twins of two output buffers in place
+(`flow/vce/port_hold.tcl`), and the sign-off run of the result
+(vce-signoff-06) passed every check that it reached, 26 of them, slack
+with all 36 items among them. That run was stopped in DRC, so DRC, goals
+and levels have no verdict on this database; they passed on the database
+before the two swaps (vce-signoff-05). The same holds for the top's leakage
+ECO run again on this database (vce-vt-02, 27 checks passed, stopped in
+DRC). Flat timing passes in all four sessions on both hierarchies. No check
+fails, so `signoff/pending` is empty; what is open is the three checks
+without a verdict on the present databases, and a `make signoff` from a
+clean checkout, which has not run (it takes longer than a session here).
 
 ## RTL freeze
 
@@ -41,9 +48,9 @@ global-route parasitics.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, 6 have nothing to judge | tile-signoff-02, RTL 5f8b059, flow eb193cc |
-| top sign-off | SIGNOFF PASS | not signed off. The top of vce-eco-03 fails one item of 36 in slack: hold -2.0 ps at FF in shift mode at output `s_axi_bresp[0]`. Every other check passes, DRC (0 violations), routing, LVS, IR drop, clocks, electrical and goals included | vce-signoff-05, daf31f0 |
+| top sign-off | SIGNOFF PASS | not signed off. After the port hold swaps, 26 checks pass and none fails, slack (36 of 36) included; the run was stopped in DRC, so DRC, goals and levels have no verdict on this database. Before the swaps every check passed but one hold item, DRC (0 violations) and goals included | vce-signoff-06, 3655427; vce-signoff-05, daf31f0 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +16.5 ps at SS, hold +11.8 ps at FF, both modes | tile-signoff-02 |
-| core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, hold -2.0 ps at FF at one output | vce-signoff-05 |
+| core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, outputs' hold +6.3 ps at FF (-2.0 ps before the port hold swaps) | vce-signoff-06 (run 07); vce-signoff-05 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
 | block latency | at most 330 cycles | 327 cycles (FIGURE block_latency_cycles) | top testbench, workload run |
 | rate | one tone per 102 cycles | 102 cycles (FIGURE cycles_per_tone) | top testbench, workload run |
@@ -54,8 +61,8 @@ global-route parasitics.
 | channels | at most 12 um | 10.03 um and 10.02 um; margins 11.23 and 11.09 um | vce-place-02 |
 | Vt mix, tile | SLVT <= 35%, RVT >= 30% | RVT 65.7%, LVT 6.6%, SLVT 27.7% routed; after the leakage ECO RVT 74.1%, LVT 22.2%, SLVT 3.8% | tile-route-02; tile-vt-02, 2ba2186 |
 | leakage, tile | recorded before and after the Vt ECO | 0.1656 mW at TT, 0.0352 mW after the ECO (setup +12.0 ps, hold +11.8 ps), **SIGNOFF PASS** on the ECO'd tile | tile-signoff-02; tile-vt-02, 2ba2186 |
-| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 50.3%, LVT 49.7%, SLVT 0 after the ECO and swaps; after the leakage ECO RVT 98.9%, LVT 1.1% | vce-eco-03; vce-vt-01 |
-| leakage, top | recorded before and after the Vt ECO | 0.7848 mW at TT (the sign-off's figure, which leaves the tiles out), 0.7766 mW after the ECO against its goal of 0.778 mW; the top's own cells 0.0144 to 0.0040 mW; power 382.97 to 377.31 mW; the ECO's sign-off fails only the output hold miss, at -0.1 ps | vce-signoff-05; vce-vt-01 |
+| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 50.3%, LVT 49.7%, SLVT 0 after the ECO and swaps; after the leakage ECO RVT 98.8%, LVT 1.2% | vce-eco-03; vce-vt-02 |
+| leakage, top | recorded before and after the Vt ECO | 0.7848 mW at TT (the sign-off's figure, which leaves the tiles out), 0.7766 mW after the ECO against its goal of 0.778 mW; the top's own cells 0.0144 to 0.0040 mW; power 382.97 to 377.31 mW (vce-vt-01). Run again on the port hold swaps with the tiles' arcs derated: own cells 0.0144 to 0.0041 mW; its sign-off run passed 27 checks and was stopped in DRC before goals | vce-signoff-05; vce-vt-01; vce-vt-02 |
 | clock, tile | skew within the sign-off bar | insertion 309.8 ps at SS, spread 32 ps, port registers within 15.6 ps | tile-signoff-02 |
 | clock, top | strips balanced to the tile | `core_clk` insertion 728.0 ps mean at SS over the top's 3,148 registers; port registers within 31.6 ps of the mean at SS and 21.8 ps at FF against 47.2 ps | vce-eco-03, vce-signoff-05 |
 | IR drop | 2% a rail, 0.5% in the tile | tile 0.36% (0.32% and 0.36% after its leakage ECO); top 1.34% on VDD and 0.89% on VSS against its 1.5% | tile-signoff-02, tile-vt-02, vce-signoff-05 |
@@ -64,7 +71,7 @@ global-route parasitics.
 | coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% | tile-signoff-02; CI at 042d5d8 |
 | mutants | 26 of 30 and 14 of 20 | tile 27 and 19; top 27 and 19, its four survivors (4, 11, 24, 103) shown unreachable in the test plan | tile-signoff-02; vce-signoff-05 |
 | scan shift | every chain, final netlists | tile: four chains, 0 mismatches; top of vce-eco-03: seven chains through all tiles (97,927 scan flops), 0 mismatches | doc/scan_shift.rst, vce-eco-03 |
-| flat timing | met across the hierarchy at SS and FF | top of vce-eco-03: SS func (setup +14.4 ps, hold +27.4 ps), SS shift and FF func (hold +2.4 ps) pass; FF shift misses hold by 5.3 ps at the output `s_axi_bresp[0]`, the sign-off's one miss | doc/flat_timing.rst, vce-eco-03 |
+| flat timing | met across the hierarchy at SS and FF | top of vce-signoff-06: all four sessions pass (setup +14.4 ps at SS, hold +2.4 ps at FF in both modes); the leakage ECOs' hierarchy (vce-vt-02): all four pass as well (setup +8.4 ps at SS, inside tile 15) | doc/flat_timing.rst, vce-signoff-06, vce-vt-02 |
 | four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 (rst_n at its minimum of 5 cycles) | doc/four_state.rst |
 
 ## Layout of the repository
@@ -114,7 +121,9 @@ if one of them passes. Other targets: `make tile`, `make vce-place`,
 `make handoff` builds the views for chip integration from the final
 databases of both levels into `build/handoff/ondol_tile` and
 `build/handoff/ondol_vce` (`make handoff-tile` and `make handoff-vce` build
-one level). The views are built, not committed. The target never starts the
+one level), and `make handoff-vt` builds the same views of the leakage
+ECOs' final databases (the ECO'd tile with its own views, the ECO'd top
+read with them) into `build/handoff-vt`. The views are built, not committed. The target never starts the
 flow, because it hashes the final databases instead of naming them as
 prerequisites, and it fails when an input is missing or older than what it
 is made from. The tile's Liberty, abstract, netlist and SPEF are those of
