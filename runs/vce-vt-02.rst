@@ -93,3 +93,13 @@ verdict and no figures reached ``runs/signoff.csv``. The sign-off's
 leakage figure of this top has not been read: the ECO's own sum over the
 top's cells is 0.0041 mW against 0.0040 mW in vce-vt-01, whose sign-off
 read 0.7766 mW against the goal of 0.778 mW.
+
+Hand-off
+--------
+
+``make handoff-vt`` built every view of both ECO'd levels into
+``build/handoff-vt``: GDS, abstract, Liberty at SS, TT and FF (one corner a
+session), netlist, SPEF and the SDC of each mode. Each written SDC was read
+back against the original constraints: the tile's 1,604 slacks in
+functional mode and 1,608 in shift mode, the top's 2,280 and 15,492, 0
+differ in each.
