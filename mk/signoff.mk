@@ -3,6 +3,9 @@
 
 SIGNOFF_OUT := build/signoff-full
 SIGNOFF_RUN_JOBS := 6
+# Flags for every sign-off run of the target: make signoff SIGNOFF_FLAGS=--release
+# holds all four runs to the release bars, where nothing may be open
+SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-tile signoff-vce signoff-tile-vt signoff-vce-vt own-scripts own-scripts-built selftests stage-times
 
@@ -17,11 +20,11 @@ own-scripts-built: tile tile-views vce-final
 	$(MAKE) -k own-scripts
 
 signoff-tile: tile tile-views
-	signoff run signoff/ondol_tile.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/ondol_tile \
+	signoff run signoff/ondol_tile.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_tile \
 	  2>&1 | tee $(SIGNOFF_OUT)-tile.log
 
 signoff-vce: vce-final
-	signoff run signoff/ondol_vce.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/ondol_vce \
+	signoff run signoff/ondol_vce.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_vce \
 	  2>&1 | tee $(SIGNOFF_OUT)-vce.log
 
 # The leakage ECOs start from the final databases that the two runs above
@@ -32,12 +35,12 @@ signoff-vce: vce-final
 # top's ECO; it had taken the second job slot ahead of the top's floorplan.
 signoff-tile-vt: signoff-tile $(VCE)/route.odb
 	$(MAKE) tile-vt
-	signoff run signoff/ondol_tile_vt.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/ondol_tile_vt \
+	signoff run signoff/ondol_tile_vt.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_tile_vt \
 	  2>&1 | tee $(SIGNOFF_OUT)-tile-vt.log
 
 signoff-vce-vt: vce-final signoff-tile-vt
 	$(MAKE) tile-vt-views vce-vt-eco
-	signoff run signoff/ondol_vce_vt.toml -j $(SIGNOFF_RUN_JOBS) --out $(SIGNOFF_OUT)/ondol_vce_vt \
+	signoff run signoff/ondol_vce_vt.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_vce_vt \
 	  2>&1 | tee $(SIGNOFF_OUT)-vce-vt.log
 	$(MAKE) flat-timing-vt
 
