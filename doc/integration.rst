@@ -294,10 +294,13 @@ Open items
 No check of the sign-off command fails at either level, and the pending list
 is empty. These items are open or estimated.
 
-* ``make signoff`` from a clean checkout has not run to its end: its steps
-  add up to about 11 h 20 min on the longest chain (``runs/stage-times.rst``).
-  One such make was started, and its tile part ended in SIGNOFF PASS with the
-  figures of tile-signoff-02 (vce-signoff-07).
+* ``make signoff`` from a clean checkout has not run to its end. One such
+  make (make-signoff-01) rebuilt both levels to the databases of the
+  signed-off records in 3 h 48 min, its tile runs ended in SIGNOFF PASS,
+  so did the top's (30 passed, record 17 of 17), and the own scripts
+  passed on its databases; the run of
+  the top's leakage ECO, started beside the top's own, was killed out of
+  memory (``runs/stage-times.rst``).
 * Paths that touch the SRAMs are timed from their typical-only views, so
   their figures are estimates, and the SRAMs' power is what their Liberty
   states.

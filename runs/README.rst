@@ -62,6 +62,9 @@ vce-vt-02         top       sign-off, no    +1.2                +9.9 FF  0      
 vce-signoff-07    top       sign-off        +9.7                +6.3 FF  0        0         SIGNOFF PASS
 vce-vt-03         top       sign-off        +1.2                +9.9 FF  0        0         SIGNOFF PASS;
                                                                                             leakage 0.7766 mW
+make-signoff-01   both      sign-off        +9.7                +6.3 FF  0        0         clean checkout:
+                                                                                            tile and top
+                                                                                            SIGNOFF PASS
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -119,6 +122,9 @@ The records:
   from a clean checkout.
 * ``vce-vt-03.rst``: the full sign-off run of the top's leakage ECO,
   SIGNOFF PASS, and the leakage before and after.
+* ``make-signoff-01.rst``: ``make signoff`` from a clean checkout on the
+  newly provisioned machine: the same databases again, the tile's runs and
+  its release run, the own scripts, the top's run, and the wall times.
 * ``stage-times.rst``: the wall time of every flow step that built the
   present databases, and the longest chain of ``make signoff`` that they add
   up to.

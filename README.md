@@ -21,11 +21,14 @@ run, DRC included (vce-signoff-07), and so does the top's leakage ECO on it
 (vce-vt-03, leakage 0.7766 mW against its goal of 0.778 mW). Flat timing
 passes in all four sessions on both hierarchies.
 
-What is open: `make signoff` from a clean checkout has not run to its end.
-Its steps add up to about 11 h 20 min on the longest chain
-(`runs/stage-times.rst`), more than a session here lasts; one such make was
-started at 27816fc and its tile part ended in SIGNOFF PASS with the same
-figures as tile-signoff-02 (vce-signoff-07). Release 1.0 waits for it.
+What is open: release 1.0. The machine was provisioned anew, and a `make -j
+2 signoff` from a clean checkout of 563e486 rebuilt both levels on it to the
+same databases as the records above (make-signoff-01): its tile runs, its top run (SIGNOFF PASS ondol_vce: 30 passed, record
+17 of 17, at 5 h 35 min from the start) and the own scripts all passed.
+Its `signoff run --release` on the tile ended in SIGNOFF PASS as well.
+The sign-off run of the top's leakage ECO, started beside the top's own,
+was killed by the kernel out of memory five minutes in, so the make has not run to its end, and release 1.0 waits for it
+and for the release bars on the top (`make signoff SIGNOFF_FLAGS=--release`).
 
 ## RTL freeze
 
@@ -103,10 +106,12 @@ scan and Vt checks, the top's synthesis on the placed tile's views, and
 the sign-off command on each and, beside it, the leakage ECO of each level
 on the same final database with that ECO's own sign-off, and then the
 project's own scripts (scan shift, four-state simulation, flat timing, clock
-report). It is not part of CI. Its steps' logs add up to about 11 h 20 min
-on the longest chain (`runs/stage-times.rst`, written by `make
-stage-times`), more than a session on this machine lasts, and it has not
-run to its end from a clean checkout.
+report). It is not part of CI. On the present machine it reached both
+final top databases 3 h 48 min after its start (make-signoff-01,
+`runs/stage-times.rst`, which `make stage-times` helps write); the sum of
+the earlier machine's logs was about 11 h 20 min on the longest chain.
+`make signoff SIGNOFF_FLAGS=--release` holds its four sign-off runs to the
+release bars.
 
 The leakage ECOs swap combinational cells with slack to a higher threshold
 flavour of the same footprint, in place, in order of leakage saved per ps
