@@ -11,12 +11,24 @@ SIGNOFF_FLAGS ?=
 
 # The tile's sign-off runs beside the top's flow once the tile's views exist:
 # make -j 2 signoff
-signoff: signoff-tile signoff-vce signoff-tile-vt signoff-vce-vt own-scripts-built
+signoff: signoff-tile signoff-vce signoff-tile-vt own-scripts-built signoff-vce-vt
 	$(MAKE) stage-times
+
+# Memory: the top's sign-off run holds about 11 GB for its whole length and
+# up to about 30 GB in its function and mutant checks, which end with the
+# routing check; its DRC, the last hour, needs far less. The flat timing
+# (about 15 GB a session) and the top leakage ECO's run (as much as the top's)
+# therefore wait at scripts/signoff_gate.sh until that run is past its
+# routing check with enough memory available, or has ended. Two top runs
+# started seven minutes apart had run the 47 GB machine out of memory.
+SIGNOFF_VCE_PID := $(SIGNOFF_OUT)-vce.pid
+SIGNOFF_GATE_CHECK := routing
+SIGNOFF_GATE = scripts/signoff_gate.sh $(1) $(SIGNOFF_VCE_PID) $(SIGNOFF_OUT)-vce.log $(SIGNOFF_GATE_CHECK) $(2)
 
 # The own scripts never start the flow that builds what they read, so here
 # they wait for both levels' final databases
 own-scripts-built: tile tile-views vce-final
+	$(call SIGNOFF_GATE,own-scripts,18)
 	$(MAKE) -k own-scripts
 
 signoff-tile: tile tile-views
@@ -24,6 +36,7 @@ signoff-tile: tile tile-views
 	  2>&1 | tee $(SIGNOFF_OUT)-tile.log
 
 signoff-vce: vce-final
+	mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_OUT)-vce.log && echo $$$$ > $(SIGNOFF_VCE_PID) && \
 	signoff run signoff/ondol_vce.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_vce \
 	  2>&1 | tee $(SIGNOFF_OUT)-vce.log
 
@@ -40,6 +53,7 @@ signoff-tile-vt: signoff-tile $(VCE)/route.odb
 
 signoff-vce-vt: vce-final signoff-tile-vt
 	$(MAKE) tile-vt-views vce-vt-eco
+	$(call SIGNOFF_GATE,signoff-vce-vt,32)
 	signoff run signoff/ondol_vce_vt.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_vce_vt \
 	  2>&1 | tee $(SIGNOFF_OUT)-vce-vt.log
 	$(MAKE) flat-timing-vt
