@@ -14,13 +14,15 @@ SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-vce signoff-tile-vt own-scripts-built signoff-vce-vt
 	$(MAKE) stage-times
 
-# Memory: the top's sign-off run holds about 11 GB for its whole length and
-# up to about 30 GB in its function and mutant checks, which end with the
-# routing check; its DRC, the last hour, needs far less. The flat timing
-# (about 15 GB a session) and the top leakage ECO's run (as much as the top's)
-# therefore wait at scripts/signoff_gate.sh until that run is past its
-# routing check with enough memory available, or has ended. Two top runs
-# started seven minutes apart had run the 47 GB machine out of memory.
+# Memory: the top's sign-off run holds 11 to 12 GB in the command's own
+# process for its whole length and about 36 GB at the peak of its function,
+# equivalence and mutant checks (two Yosys of 7 and 9 GB, an OpenROAD of
+# 7 GB), which end with the routing check; its DRC, the last hour, needs
+# far less. The top leakage ECO's run needs as much, so it waits at
+# scripts/signoff_gate.sh until 40 GB are available past that check, which
+# in practice is once the top's run has ended; the flat timing (about 15 GB a
+# session) waits for 18 GB past that check. Two top runs started seven
+# minutes apart had run the 47 GB machine out of memory.
 SIGNOFF_VCE_PID := $(SIGNOFF_OUT)-vce.pid
 SIGNOFF_GATE_CHECK := routing
 SIGNOFF_GATE = scripts/signoff_gate.sh $(1) $(SIGNOFF_VCE_PID) $(SIGNOFF_OUT)-vce.log $(SIGNOFF_GATE_CHECK) $(2)
@@ -53,7 +55,7 @@ signoff-tile-vt: signoff-tile $(VCE)/route.odb
 
 signoff-vce-vt: vce-final signoff-tile-vt
 	$(MAKE) tile-vt-views vce-vt-eco
-	$(call SIGNOFF_GATE,signoff-vce-vt,32)
+	$(call SIGNOFF_GATE,signoff-vce-vt,40)
 	signoff run signoff/ondol_vce_vt.toml -j $(SIGNOFF_RUN_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)/ondol_vce_vt \
 	  2>&1 | tee $(SIGNOFF_OUT)-vce-vt.log
 	$(MAKE) flat-timing-vt

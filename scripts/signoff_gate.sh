@@ -15,7 +15,7 @@
 # step's own checks decide the rest. It prints what it waited for.
 #
 # Why: the top's sign-off run holds about 11 GB in the command's own process
-# for its whole length and up to about 30 GB in its function and mutant
+# for its whole length and about 36 GB at the peak of its function and mutant
 # checks; a second top run or the flat timing (about 15 GB a session) beside
 # those checks runs the machine out of memory. Its DRC, the last hour, needs
 # far less.

@@ -111,11 +111,12 @@ final top databases 3 h 48 min after its start (make-signoff-01,
 `runs/stage-times.rst`, which `make stage-times` helps write); the sum of
 the earlier machine's logs was about 11 h 20 min on the longest chain.
 `make signoff SIGNOFF_FLAGS=--release` holds its four sign-off runs to the
-release bars. The top's sign-off run needs up to about 30 GB in its function
-and mutant checks, so the flat timing and the top leakage ECO's run wait at
-`scripts/signoff_gate.sh` until that run is past its routing check with
-enough memory available (18 and 32 GB), or has ended; two top runs started
-seven minutes apart had run the 47 GB machine out of memory
+release bars. The top's sign-off run needs about 36 GB at the peak of its
+function and mutant checks and 11 to 12 GB for the rest, so the flat timing
+waits at `scripts/signoff_gate.sh` until that run is past its routing check
+with 18 GB available, and the top leakage ECO's run until 40 GB are
+available, which in practice is once the top's run has ended; two top runs
+started seven minutes apart had run the 47 GB machine out of memory
 (make-signoff-01).
 
 The leakage ECOs swap combinational cells with slack to a higher threshold
