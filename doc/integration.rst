@@ -294,13 +294,12 @@ Open items
 No check of the sign-off command fails at either level, and the pending list
 is empty. These items are open or estimated.
 
-* ``make signoff`` from a clean checkout has not run to its end. One such
-  make (make-signoff-01) rebuilt both levels to the databases of the
-  signed-off records in 3 h 48 min, its tile runs ended in SIGNOFF PASS,
-  so did the top's (30 passed, record 17 of 17), and the own scripts
-  passed on its databases; the run of
-  the top's leakage ECO, started beside the top's own, was killed out of
-  memory (``runs/stage-times.rst``).
+* Release 1.0 (218ae7d): ``make signoff`` at the release bars from a clean
+  checkout ended in SIGNOFF PASS in all four sign-off runs and passed its
+  own scripts (make-signoff-02), on the databases that make-signoff-01 had
+  rebuilt from an empty build folder in 3 h 48 min. One make from an empty
+  build folder to its last verdict has not run; its parts add up to about
+  8 h (``runs/stage-times.rst``).
 * Paths that touch the SRAMs are timed from their typical-only views, so
   their figures are estimates, and the SRAMs' power is what their Liberty
   states.

@@ -65,6 +65,9 @@ vce-vt-03         top       sign-off        +1.2                +9.9 FF  0      
 make-signoff-01   both      sign-off        +9.7                +6.3 FF  0        0         clean checkout:
                                                                                             tile and top
                                                                                             SIGNOFF PASS
+make-signoff-02   both      sign-off,       +9.7                +6.3 FF  0        0         release 1.0: all
+                            release bars                                                    four runs
+                                                                                            SIGNOFF PASS
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -125,6 +128,10 @@ The records:
 * ``make-signoff-01.rst``: ``make signoff`` from a clean checkout on the
   newly provisioned machine: the same databases again, the tile's runs and
   its release run, the own scripts, the top's run, and the wall times.
+* ``make-signoff-02.rst``: the make of release 1.0 at the release bars,
+  from a clean checkout of 218ae7d on make-signoff-01's databases: all
+  four sign-off runs SIGNOFF PASS, the own scripts, the memory that made
+  the two top runs wait for each other, and the wall times.
 * ``stage-times.rst``: the wall time of every flow step that built the
   present databases, and the longest chain of ``make signoff`` that they add
   up to.

@@ -175,3 +175,38 @@ under ``make -j 2`` they wait for a free job slot, took 31 minutes and all
 passed (make-signoff-01). The top's own run took 1 h 53 min at six jobs beside the leakage ECO's
 run; that one was killed by the kernel out of memory five minutes after
 its start, so the make did not end (make-signoff-01). Up to the top's verdict, the chain took 5 h 35 min.
+
+Measured: the release make
+--------------------------
+
+``make -j 2 signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+218ae7d (record make-signoff-02), on the databases of make-signoff-01, so
+that no flow step ran. Its sign-off part, on the clock of its log:
+
+=========================================== ======
+point                                       UTC
+=========================================== ======
+start; tile's and top's runs start          07:51
+tile's run: SIGNOFF PASS                    08:07
+top's run past its routing check            08:36
+own scripts start (gate opens)              08:36
+own scripts end; tile ECO's run starts      09:16
+tile leakage ECO run: SIGNOFF PASS          09:31
+top's run: SIGNOFF PASS; gate opens         09:49
+top leakage ECO run: SIGNOFF PASS           11:52
+flat timing of the ECO'd hierarchy ends     12:17
+=========================================== ======
+
+The top's run took 1 h 57 min and the top leakage ECO's run 2 h 03 min, one
+after the other, since memory keeps them apart (make-signoff-02); the
+flat timing of the ECO'd hierarchy, after them, 25 minutes.
+
+The longest chain of one make from an empty build folder, added up from
+the two makes' parts and not seen in one make: 3 h 41 min to the top's
+final database (make-signoff-01), 1 h 57 min for its run, the leakage
+ECO's run after it and the flat timing after that, about 8 h in all. The
+tile's runs and the own scripts run beside that chain. Two ways to shorten
+it, not tried: run the flat timing of the ECO'd hierarchy beside the
+leakage ECO's DRC instead of after it (about 15 GB beside about 12 GB), and
+start the leakage ECO's run beside the top's DRC with fewer jobs, if its
+peak then fits beside the top's 12 GB.

@@ -21,14 +21,23 @@ run, DRC included (vce-signoff-07), and so does the top's leakage ECO on it
 (vce-vt-03, leakage 0.7766 mW against its goal of 0.778 mW). Flat timing
 passes in all four sessions on both hierarchies.
 
-What is open: release 1.0. The machine was provisioned anew, and a `make -j
-2 signoff` from a clean checkout of 563e486 rebuilt both levels on it to the
-same databases as the records above (make-signoff-01): its tile runs, its top run (SIGNOFF PASS ondol_vce: 30 passed, record
-17 of 17, at 5 h 35 min from the start) and the own scripts all passed.
-Its `signoff run --release` on the tile ended in SIGNOFF PASS as well.
-The sign-off run of the top's leakage ECO, started beside the top's own,
-was killed by the kernel out of memory five minutes in, so the make has not run to its end, and release 1.0 waits for it
-and for the release bars on the top (`make signoff SIGNOFF_FLAGS=--release`).
+Release 1.0 is commit 218ae7d (tag `release-1.0`). A `make -j 2 signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of it ended in SIGNOFF PASS at
+the release bars in all four sign-off runs: `ondol_tile` (28 passed),
+`ondol_tile_vt` (29), `ondol_vce` (30, record 17 of 17) and `ondol_vce_vt`
+(31), and every own script that it ran passed (make-signoff-02). Its
+build folder held the databases that make-signoff-01 had rebuilt from an
+empty folder with the same stage inputs, so no flow step ran again there;
+the rebuild from empty is make-signoff-01's.
+
+What is open: the length of one `make signoff` from an empty build folder.
+The two top sign-off runs don't fit in the machine's memory side by side,
+so they run one after the other, about 2 h each, after the 3 h 41 min
+that the flow takes to the top's final database, and the flat timing
+of the ECO'd hierarchy follows them: about 8 h in all, added up from the
+parts that make-signoff-01 and make-signoff-02 measured, not from one make.
+That is not well under eight hours, and no single make from empty has been
+seen to end (`runs/stage-times.rst`).
 
 ## RTL freeze
 
@@ -50,6 +59,7 @@ global-route parasitics.
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, 6 have nothing to judge | tile-signoff-02, RTL 5f8b059, flow eb193cc |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, 5 have nothing to judge; leakage ECO on it SIGNOFF PASS, 30 pass | vce-signoff-07, vce-vt-03, flow 3655427 |
+| release | one `make signoff` from a clean checkout | **SIGNOFF PASS** at the release bars in all four runs (tile, tile leakage ECO, top, top leakage ECO), own scripts pass; databases reused from make-signoff-01's rebuild from empty | make-signoff-02, 218ae7d (release 1.0) |
 | core clock, tile | 943.5 ps, setup and hold met | setup +16.5 ps at SS, hold +11.8 ps at FF, both modes | tile-signoff-02 |
 | core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, outputs' hold +6.3 ps at FF (-2.0 ps before the port hold swaps); after the leakage ECO setup +1.2 ps, hold +9.9 ps | vce-signoff-07; vce-signoff-05; vce-vt-03 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
@@ -111,8 +121,9 @@ final top databases 3 h 48 min after its start (make-signoff-01,
 `runs/stage-times.rst`, which `make stage-times` helps write); the sum of
 the earlier machine's logs was about 11 h 20 min on the longest chain.
 `make signoff SIGNOFF_FLAGS=--release` holds its four sign-off runs to the
-release bars. The top's sign-off run needs about 36 GB at the peak of its
-function and mutant checks and 11 to 12 GB for the rest, so the flat timing
+release bars. The top's sign-off run left 15.3 GB of 47 GB free at the peak
+of its function and mutant checks with the tile's run beside it, and holds
+about 12 GB in its DRC, the last 73 minutes, so the flat timing
 waits at `scripts/signoff_gate.sh` until that run is past its routing check
 with 18 GB available, and the top leakage ECO's run until 40 GB are
 available, which in practice is once the top's run has ended; two top runs
