@@ -8,9 +8,16 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Eight threads everywhere, so that placement repeats exactly
+# Eight threads everywhere, so that placement repeats exactly, except in
+# detailed routing: the router wrote the same tile at 8 and at 12 threads
+# (route-threads-01), so it takes what the machine has free. The tile routes
+# alone; the top's route shares the machine with the tile's leakage ECO and
+# its sign-off run (four each), the ECO's route has it to itself.
 NUM_CORES := 8
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+TILE_ROUTE_THREADS := 14
+VCE_ROUTE_THREADS := 11
+VCE_ECO_ROUTE_THREADS := 14
 TIME := /usr/bin/time -f '%C: %e s, %M KB peak'
 
 # Inputs are compared by content. A stamp file is rewritten only when the
@@ -66,13 +73,13 @@ $(TILE)/1_synth.v: $(TILE)/synth.sha
 $(TILE)/synth_vt.txt: $(TILE)/1_synth.v scripts/vt_mix.py
 	python3 scripts/vt_mix.py --no-limits $< | tee $@
 
-# Stages, each from the database of the one before
+# Stages, each from the database of the one before, on $(3) threads if given
 define tile_stage
 $(TILE)/$(1).sha: FORCE
 	$$(call content_stamp,$(TILE_SETUP) flow/tile/$(1).tcl)
 
 $(TILE)/$(1).odb: $(2) $(TILE)/$(1).sha
-	$(TIME) $(OPENROAD) flow/tile/$(1).tcl > $(TILE)/$(1).log 2>&1 || { tail -n 30 $(TILE)/$(1).log; false; }
+	$(TIME) openroad -no_init -threads $(or $(3),$(NUM_CORES)) -exit flow/tile/$(1).tcl > $(TILE)/$(1).log 2>&1 || { tail -n 30 $(TILE)/$(1).log; false; }
 	@tail -n 1 $(TILE)/$(1).log
 endef
 
@@ -86,7 +93,7 @@ $(eval $(call tile_stage,resize,$(TILE)/gpl.odb))
 $(eval $(call tile_stage,dpl,$(TILE)/resize.odb))
 $(eval $(call tile_stage,cts,$(TILE)/dpl.odb))
 $(eval $(call tile_stage,grt,$(TILE)/cts.odb))
-$(eval $(call tile_stage,route,$(TILE)/grt.odb))
+$(eval $(call tile_stage,route,$(TILE)/grt.odb,$(TILE_ROUTE_THREADS)))
 
 # Reports and checks of the placed tile
 $(TILE)/report.txt: $(TILE)/dpl.odb flow/tile/report.tcl $(TILE_SETUP)

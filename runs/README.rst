@@ -68,6 +68,8 @@ make-signoff-01   both      sign-off        +9.7                +6.3 FF  0      
 make-signoff-02   both      sign-off,       +9.7                +6.3 FF  0        0         release 1.0: all
                             release bars                                                    four runs
                                                                                             SIGNOFF PASS
+route-threads-01  tile      detailed route                                        0         same route.odb at
+                                                                                            12 threads as at 8
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -132,6 +134,8 @@ The records:
   from a clean checkout of 218ae7d on make-signoff-01's databases: all
   four sign-off runs SIGNOFF PASS, the own scripts, the memory that made
   the two top runs wait for each other, and the wall times.
+* ``route-threads-01.rst``: the tile's detailed route at 12 threads in
+  place of 8, byte for byte the same database in 64% of the time.
 * ``stage-times.rst``: the wall time of every flow step that built the
   present databases, and the longest chain of ``make signoff`` that they add
   up to.

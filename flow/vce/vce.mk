@@ -17,7 +17,8 @@ $(error VCE_TILE_SOURCE is $(VCE_TILE_SOURCE), not routed or placed)
 endif
 
 # Synthesis on four threads and every OpenROAD stage on eight, pinned, so that
-# each repeats exactly
+# each repeats exactly; detailed routing in the route and ECO stages on the
+# threads that the root Makefile gives it
 VCE_THREADS := 4
 VCE_OPENROAD := openroad -no_init -threads 8 -exit
 
@@ -64,13 +65,13 @@ $(VCE)/synth_cells.txt: $(VCE)/1_synth.v flow/vce/synth_cells.tcl $(VCE_SETUP)
 	@tail -n 3 $@
 
 # Stages, each from the database of the one before, with any further
-# scripts that a stage sources
+# scripts that a stage sources, on $(4) threads if given
 define vce_stage
 $(VCE)/$(1).sha: FORCE $(VCE_TILE)
 	$$(call content_stamp,$(VCE_SETUP) flow/vce/$(1).tcl $(3))
 
 $(VCE)/$(1).odb: $(2) $(VCE)/$(1).sha
-	$(TIME) $$(VCE_OPENROAD) flow/vce/$(1).tcl > $(VCE)/$(1).log 2>&1 || { tail -n 30 $(VCE)/$(1).log; false; }
+	$(TIME) openroad -no_init -threads $(or $(4),8) -exit flow/vce/$(1).tcl > $(VCE)/$(1).log 2>&1 || { tail -n 30 $(VCE)/$(1).log; false; }
 	@tail -n 1 $(VCE)/$(1).log
 endef
 
@@ -94,7 +95,7 @@ $(eval $(call vce_stage,cts,$(VCE)/dpl.odb,flow/vce/clock_procs.tcl))
 $(eval $(call vce_stage,balance,$(VCE)/cts.odb,flow/vce/clock_procs.tcl))
 
 $(eval $(call vce_stage,grt,$(VCE)/balance.odb))
-$(eval $(call vce_stage,route,$(VCE)/grt.odb))
+$(eval $(call vce_stage,route,$(VCE)/grt.odb,,$(VCE_ROUTE_THREADS)))
 
 # ECO on the routed database in two sessions: the edits (small steps on the
 # register trees, repair on the extracted parasitics) written as a script,
@@ -113,7 +114,7 @@ $(VCE)/eco_apply.sha: FORCE $(VCE_TILE)
 	$(call content_stamp,$(VCE_SETUP) flow/vce/eco_apply.tcl $(VCE_ECO_PROCS))
 
 $(VCE)/eco.odb: $(VCE)/eco_changes.tcl $(VCE)/eco_apply.sha
-	$(TIME) $(VCE_OPENROAD) flow/vce/eco_apply.tcl > $(VCE)/eco_apply.log 2>&1 || { tail -n 30 $(VCE)/eco_apply.log; false; }
+	$(TIME) openroad -no_init -threads $(VCE_ECO_ROUTE_THREADS) -exit flow/vce/eco_apply.tcl > $(VCE)/eco_apply.log 2>&1 || { tail -n 30 $(VCE)/eco_apply.log; false; }
 	@tail -n 1 $(VCE)/eco_apply.log
 
 # Setup misses left after the ECO, mended by flavour swaps in place on the

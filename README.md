@@ -112,7 +112,7 @@ nothing, illegal macros, unconnected supplies), the placed tile's floorplan,
 scan and Vt checks, the top's synthesis on the placed tile's views, and
 `signoff run --early` at both levels.
 
-`make -j 2 signoff` rebuilds both levels from a clean checkout to GDS, runs
+`make -j 3 signoff` rebuilds both levels from a clean checkout to GDS, runs
 the sign-off command on each and, beside it, the leakage ECO of each level
 on the same final database with that ECO's own sign-off, and then the
 project's own scripts (scan shift, four-state simulation, flat timing, clock
