@@ -297,9 +297,12 @@ is empty. These items are open or estimated.
 * Release 1.0 (218ae7d): ``make signoff`` at the release bars from a clean
   checkout ended in SIGNOFF PASS in all four sign-off runs and passed its
   own scripts (make-signoff-02), on the databases that make-signoff-01 had
-  rebuilt from an empty build folder in 3 h 48 min. One make from an empty
-  build folder to its last verdict has not run; its parts add up to about
-  8 h (``runs/stage-times.rst``).
+  rebuilt from an empty build folder. One ``make -j 3 signoff`` at the
+  release bars from an empty build folder at 2189c36, whose flow uses the
+  machine differently but builds the same databases, took 4 h 27 min to
+  its last verdict, all four runs SIGNOFF PASS (make-signoff-03). The
+  memory gate's change after it (it also waits for memory once the top's
+  run has ended) has not run in a whole make.
 * Paths that touch the SRAMs are timed from their typical-only views, so
   their figures are estimates, and the SRAMs' power is what their Liberty
   states.

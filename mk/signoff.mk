@@ -25,9 +25,12 @@ signoff: signoff-tile signoff-vce signoff-tile-vt own-scripts-built signoff-vce-
 # 7 GB), which end with the routing check; its DRC, the last hour at six
 # jobs, needs far less. The top leakage ECO's run needs as much, so it waits
 # at scripts/signoff_gate.sh until 40 GB are available past that check, which
-# in practice is once the top's run has ended; the flat timing (about 15 GB a
-# session) waits for 18 GB past the check of the run that it follows. Two top
-# runs started seven minutes apart had run the 47 GB machine out of memory.
+# in practice is once the top's run has ended and no flat timing session is
+# going; the flat timing (about 15 GB a session) waits for 18 GB past the
+# check of the run that it follows. Two top runs started seven minutes apart
+# had run the 47 GB machine out of memory (make-signoff-01), and a flat
+# timing session beside the leakage ECO's first checks left 1.0 GB
+# (make-signoff-03).
 SIGNOFF_VCE_PID := $(SIGNOFF_OUT)-vce.pid
 SIGNOFF_VCE_VT_PID := $(SIGNOFF_OUT)-vce-vt.pid
 SIGNOFF_GATE_CHECK := routing
@@ -75,8 +78,13 @@ signoff-vce-vt: vce-final signoff-tile-vt
 	echo "signoff-vce-vt: sign-off run exit $$run_status, flat timing exit $$flat_status"; \
 	test $$run_status -eq 0 && test $$flat_status -eq 0
 
-# Each of these fails on a miss; make -k runs the rest after one has failed
-own-scripts: scan-shift-tile scan-shift-vce four-state-tile four-state-vce flat-timing \
+# Each of these fails on a miss; make -k runs the rest after one has failed.
+# The flat timing, about 15 GB a session, comes first, so that under make
+# signoff it starts at the gate beside the top's DRC: in make-signoff-03,
+# behind the scan shift and four-state runs, it ran from 12 to 37 minutes
+# after the gate and so 11 minutes past the end of the top's run. The
+# leakage ECO's run also waits at its gate for the memory.
+own-scripts: flat-timing scan-shift-tile scan-shift-vce four-state-tile four-state-vce \
   clock-report-tile clock-report-vce
 
 # Every own check on a bad input, each expected to fail

@@ -70,6 +70,10 @@ make-signoff-02   both      sign-off,       +9.7                +6.3 FF  0      
                                                                                             SIGNOFF PASS
 route-threads-01  tile      detailed route                                        0         same route.odb at
                                                                                             12 threads as at 8
+make-signoff-03   both      sign-off,       +9.7                +6.3 FF  0        0         from empty in
+                            release bars                                                    4 h 27 min: all
+                                                                                            four runs
+                                                                                            SIGNOFF PASS
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -136,6 +140,11 @@ The records:
   the two top runs wait for each other, and the wall times.
 * ``route-threads-01.rst``: the tile's detailed route at 12 threads in
   place of 8, byte for byte the same database in 64% of the time.
+* ``make-signoff-03.rst``: one ``make -j 3 signoff`` at the release bars
+  from a clean checkout of 2189c36 with an empty build folder, 4 h 27 min
+  to its last verdict: every database as make-signoff-01's, all four
+  sign-off runs SIGNOFF PASS, the own scripts, the wall times and a memory
+  near-miss.
 * ``stage-times.rst``: the wall time of every flow step that built the
   present databases, and the longest chain of ``make signoff`` that they add
   up to.

@@ -2,10 +2,12 @@ Stage times: what one ``make signoff`` from a clean checkout takes
 ==================================================================
 
 The first part below adds up the logs of the runs that built the databases
-of the signed-off records, on the machine of that time. The last part is a
-``make -j 2 signoff`` from a clean checkout on the machine that replaced it
-(make-signoff-01), which ran the same steps to the same databases in about
-half the time.
+of the signed-off records, on the machine of that time. The later parts are
+makes from a clean checkout on the machine that replaced it: ``make -j 2
+signoff`` (make-signoff-01), which ran the same steps to the same databases
+in about half the time, the release make on its databases
+(make-signoff-02), and the last, one ``make -j 3 signoff`` from an empty
+build folder to its last verdict in 4 h 27 min (make-signoff-03).
 
 The wall time and peak memory of every flow step that built the present
 databases, read from the lines that ``/usr/bin/time`` writes into the flow
@@ -210,3 +212,49 @@ it, not tried: run the flat timing of the ECO'd hierarchy beside the
 leakage ECO's DRC instead of after it (about 15 GB beside about 12 GB), and
 start the leakage ECO's run beside the top's DRC with fewer jobs, if its
 peak then fits beside the top's 12 GB.
+
+Measured: one make from an empty build folder
+---------------------------------------------
+
+``make -j 3 signoff SIGNOFF_FLAGS=--release`` from a clean clone of 2189c36
+with an empty build folder (record make-signoff-03), 13:34:31 to 18:01:08
+UTC, exit status 0: 4 h 27 min to its last verdict, with all four sign-off
+runs SIGNOFF PASS and every own script passing. Its databases equal
+make-signoff-01's (the record lists what was compared). What 2189c36 changed
+to get there, each read from the make-signoff-01 and make-signoff-02 times
+above:
+
+- detailed routing on the cores that are free, since the router gave the
+  same wires at other thread counts (route-threads-01, and the top's route
+  and ECO route in this make): the tile's route 15.7 minutes at 14 threads
+  (28.1 at 8), the top's 62.2 at 11 (92.2), the ECO's 21.9 at 14 (46.7);
+- the top's sign-off runs at 12 jobs: 59.3 and 53.9 minutes (1 h 57 min
+  and 2 h 03 min at six), most of it in the DRC's one-core windows;
+- the flat timing of the ECO'd hierarchy beside the last run's DRC
+  instead of after it (25 minutes off the chain);
+- the tile's leakage ECO and its run beside the top's flow from the end of
+  the tile's run, and ``make -j 3``.
+
+On the clock of the make:
+
+=========================================== ======
+point                                       UTC
+=========================================== ======
+start                                       13:34
+tile's views written                        14:08
+top's detailed route starts                 14:32
+top's detailed route ends                   15:34
+top's final GDS; its sign-off run starts    16:03
+own scripts start (gate opens)              16:36
+top's run: SIGNOFF PASS; ECO's run starts   17:02
+own scripts end                             17:13
+top leakage ECO run: SIGNOFF PASS           17:56
+flat timing of the ECO'd hierarchy ends     18:01
+=========================================== ======
+
+The longest chain is now the tile to its views (34 minutes), the top's
+flow (1 h 55 min, of which the detailed route is 62 minutes and the ECO 26),
+then the two top sign-off runs one after the other (1 h 53 min), which
+memory keeps apart. Not tried: the top's runs at 14 or 15 jobs; the
+placement and repair stages at other thread counts, which would need the
+same comparison of databases first.

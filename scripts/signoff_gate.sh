@@ -9,10 +9,15 @@
 #   CHECK    the check after whose verdict line the run only has DRC left
 #   GB       memory that must be available (MemAvailable) before NAME starts
 #
-# The gate opens when the run is not going (no PIDFILE, or its process has
-# ended), or when LOG holds a verdict line for CHECK and at least GB are
-# available. It never fails: it only decides when the step starts, and the
-# step's own checks decide the rest. It prints what it waited for.
+# The gate opens when at least GB are available and either LOG holds a
+# verdict line for CHECK or the run is not going (no PIDFILE, or its process
+# has ended). Memory is asked for even once the run has ended, since another
+# step of the make may hold it then: in make-signoff-03 the leakage ECO's run
+# started at the end of the top's run while a flat timing session of 14 GB
+# was still going, and 1.0 GB was left. After MAX_WAIT_MIN minutes (default
+# 180) without that much memory it opens all the same and says so. It never
+# fails: it only decides when the step starts, and the step's own checks
+# decide the rest. It prints what it waited for.
 #
 # Why: the top's sign-off run holds about 11 GB in the command's own process
 # for its whole length and about 36 GB at the peak of its function and mutant
@@ -39,11 +44,24 @@ past_check() {
   [ -f "$log" ] && grep -Eq "^[A-Z/]+ +$check " "$log"
 }
 
-while running; do
-  if past_check && [ "$(available_gb)" -ge "$need_gb" ]; then
-    echo "gate $name: opened after $(( ($(date +%s) - start) / 60 )) min: $log is past '$check' and $(available_gb) GB are available (need $need_gb)"
+max_wait_min=${MAX_WAIT_MIN:-180}
+minutes() {
+  echo $(( ($(date +%s) - start) / 60 ))
+}
+while true; do
+  if [ "$(available_gb)" -ge "$need_gb" ]; then
+    if ! running; then
+      echo "gate $name: opened after $(minutes) min: the run of $log is not going and $(available_gb) GB are available (need $need_gb)"
+      exit 0
+    fi
+    if past_check; then
+      echo "gate $name: opened after $(minutes) min: $log is past '$check' and $(available_gb) GB are available (need $need_gb)"
+      exit 0
+    fi
+  fi
+  if [ "$(minutes)" -ge "$max_wait_min" ]; then
+    echo "gate $name: opened after $(minutes) min without $need_gb GB available ($(available_gb) GB): waited the most that it may"
     exit 0
   fi
   sleep 30
 done
-echo "gate $name: opened after $(( ($(date +%s) - start) / 60 )) min: the run of $log is not going"

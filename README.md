@@ -30,14 +30,16 @@ build folder held the databases that make-signoff-01 had rebuilt from an
 empty folder with the same stage inputs, so no flow step ran again there;
 the rebuild from empty is make-signoff-01's.
 
-What is open: the length of one `make signoff` from an empty build folder.
-The two top sign-off runs don't fit in the machine's memory side by side,
-so they run one after the other, about 2 h each, after the 3 h 41 min
-that the flow takes to the top's final database, and the flat timing
-of the ECO'd hierarchy follows them: about 8 h in all, added up from the
-parts that make-signoff-01 and make-signoff-02 measured, not from one make.
-That is not well under eight hours, and no single make from empty has been
-seen to end (`runs/stage-times.rst`).
+One `make -j 3 signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+2189c36 with an empty build folder rebuilt both levels, both ECOs
+included, to the same databases and ended in SIGNOFF PASS in all four
+sign-off runs with every own script passing, 4 h 27 min after its start
+(make-signoff-03). Detailed routing on more threads gave the same layouts
+(route-threads-01, and the comparison in make-signoff-03), and the top's sign-off runs at 12 jobs
+took an hour each. Nothing is open on the pending list. In that make a
+flat timing session met the first checks of the top leakage ECO's run and
+left 1.0 GB of memory free; the gate that starts that run now also waits
+for memory once the top's run has ended, which no whole make has run yet.
 
 ## RTL freeze
 
@@ -60,6 +62,7 @@ global-route parasitics.
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, 6 have nothing to judge | tile-signoff-02, RTL 5f8b059, flow eb193cc |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, 5 have nothing to judge; leakage ECO on it SIGNOFF PASS, 30 pass | vce-signoff-07, vce-vt-03, flow 3655427 |
 | release | one `make signoff` from a clean checkout | **SIGNOFF PASS** at the release bars in all four runs (tile, tile leakage ECO, top, top leakage ECO), own scripts pass; databases reused from make-signoff-01's rebuild from empty | make-signoff-02, 218ae7d (release 1.0) |
+| make signoff from empty | well under the eight hours of a session | 4 h 27 min from an empty build folder to the last verdict, all four runs **SIGNOFF PASS** at the release bars, own scripts pass, databases equal to make-signoff-01's | make-signoff-03, 2189c36 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +16.5 ps at SS, hold +11.8 ps at FF, both modes | tile-signoff-02 |
 | core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, outputs' hold +6.3 ps at FF (-2.0 ps before the port hold swaps); after the leakage ECO setup +1.2 ps, hold +9.9 ps | vce-signoff-07; vce-signoff-05; vce-vt-03 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
@@ -114,21 +117,24 @@ scan and Vt checks, the top's synthesis on the placed tile's views, and
 
 `make -j 3 signoff` rebuilds both levels from a clean checkout to GDS, runs
 the sign-off command on each and, beside it, the leakage ECO of each level
-on the same final database with that ECO's own sign-off, and then the
+on the same final database with that ECO's own sign-off, and the
 project's own scripts (scan shift, four-state simulation, flat timing, clock
-report). It is not part of CI. On the present machine it reached both
-final top databases 3 h 48 min after its start (make-signoff-01,
-`runs/stage-times.rst`, which `make stage-times` helps write); the sum of
-the earlier machine's logs was about 11 h 20 min on the longest chain.
+report). It is not part of CI. On the present machine it took 4 h 27 min
+from an empty build folder to its last verdict, 2 h 28 min of it to the
+top's final database (make-signoff-03, `runs/stage-times.rst`, which `make
+stage-times` helps write). Detailed routing takes 14 threads in the tile
+and in the top's ECO and 11 in the top's route, every other OpenROAD stage
+eight; the top's sign-off runs take 12 jobs and the tile's 4.
 `make signoff SIGNOFF_FLAGS=--release` holds its four sign-off runs to the
 release bars. The top's sign-off run left 15.3 GB of 47 GB free at the peak
 of its function and mutant checks with the tile's run beside it, and holds
-about 12 GB in its DRC, the last 73 minutes, so the flat timing
-waits at `scripts/signoff_gate.sh` until that run is past its routing check
-with 18 GB available, and the top leakage ECO's run until 40 GB are
-available, which in practice is once the top's run has ended; two top runs
-started seven minutes apart had run the 47 GB machine out of memory
-(make-signoff-01).
+about 12 GB in its DRC, so the flat timing
+waits at `scripts/signoff_gate.sh` until the run that it follows is past its
+routing check with 18 GB available, and the top leakage ECO's run until 40
+GB are available, which in practice is once the top's run and the flat
+timing have ended; two top runs started seven minutes apart had run the 47
+GB machine out of memory (make-signoff-01), and a flat timing session beside
+the leakage ECO's first checks left 1.0 GB (make-signoff-03).
 
 The leakage ECOs swap combinational cells with slack to a higher threshold
 flavour of the same footprint, in place, in order of leakage saved per ps
