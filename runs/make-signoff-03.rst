@@ -185,9 +185,9 @@ when it ended: the flat timing came last in their list and ran from 16:48
 to 17:13. The gate of the top leakage ECO's run opened at the end of the
 top's run, since then it asked for no memory, and that run's first checks
 (two Yosys of 8.5 and 7 GB and the command's process at up to 12 GB) met a
-flat timing session of 14.3 GB. A sampler every 15 s, started by hand,
-read 1.0 GB available at 17:07:03; the make's 30 s sampler read 1.9 GB at
-17:07:40. Nothing was killed. From 17:01 a watcher, started by hand, set
+flat timing session of 14.3 GB. A sampler every 15 s, started outside the make,
+read 1.0 GB available at 17:07:03; the 30 s sampler beside the make read 1.9 GB at
+17:07:40. Nothing was killed. From 17:01 a watcher, started outside the make, set
 the OOM score of each flat timing session of this make to 1000, so that an
 out-of-memory kill would have taken that session rather than a sign-off
 run; it changed nothing else, and none was needed.

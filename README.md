@@ -62,7 +62,7 @@ global-route parasitics.
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, 6 have nothing to judge | tile-signoff-02, RTL 5f8b059, flow eb193cc |
 | top sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, 5 have nothing to judge; leakage ECO on it SIGNOFF PASS, 30 pass | vce-signoff-07, vce-vt-03, flow 3655427 |
 | release | one `make signoff` from a clean checkout | **SIGNOFF PASS** at the release bars in all four runs (tile, tile leakage ECO, top, top leakage ECO), own scripts pass; databases reused from make-signoff-01's rebuild from empty | make-signoff-02, 218ae7d (release 1.0) |
-| make signoff from empty | well under the eight hours of a session | 4 h 27 min from an empty build folder to the last verdict, all four runs **SIGNOFF PASS** at the release bars, own scripts pass, databases equal to make-signoff-01's | make-signoff-03, 2189c36 |
+| make signoff from empty | well under eight hours | 4 h 27 min from an empty build folder to the last verdict, all four runs **SIGNOFF PASS** at the release bars, own scripts pass, databases equal to make-signoff-01's | make-signoff-03, 2189c36 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +16.5 ps at SS, hold +11.8 ps at FF, both modes | tile-signoff-02 |
 | core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, outputs' hold +6.3 ps at FF (-2.0 ps before the port hold swaps); after the leakage ECO setup +1.2 ps, hold +9.9 ps | vce-signoff-07; vce-signoff-05; vce-vt-03 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
