@@ -103,7 +103,7 @@ offset name        type fields                                 reset
 ====== =========== ==== ====================================== ===========
 
 Unused bits read as zero and ignore writes. Writes to the read-only counters
-are answered OKAY and change nothing. An unmapped address is answered DECERR
+with a full strobe are answered OKAY and change nothing. An unmapped address is answered DECERR
 even where its strobe would also be refused.
 
 CONTROL
@@ -112,7 +112,8 @@ CONTROL
   both banks are flushed and the next enable starts from the first tone.
 
 FORGET
-  A write of a value outside 4 to 10 is answered SLVERR and changes nothing.
+  A write whose field [3:0] is outside 4 to 10 is answered SLVERR and changes
+  nothing.
   The core takes k when a tone starts, so a tone never mixes two values.
 
 RANGE

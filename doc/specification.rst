@@ -441,10 +441,13 @@ has been accepted, because the chain cannot carry a gap inside a tone. If
 consecutive words into the chain, with zero words for every word that was not
 in the prefetch buffer in time. Source words that arrive after their slot are
 accepted and discarded. A word 0 inside a tone is discarded too (and sets the
-framing bit), so its slot becomes a gap. The tone is marked as broken, the underrun counter and
-sticky status bit are set, and the output stage sends none of its words, so
-the store keeps that tone's previous factors. The next tone can start four
-cycles after the source's last word of the broken tone at the earliest.
+framing bit), so its slot becomes a gap. A word 0 inside a tone is not one of
+its 98 words, so the tone takes one more source word. The tone is marked as
+broken, the underrun counter and sticky status bit are set, and the output
+stage sends none of its words, so the store keeps that tone's previous factors.
+The next tone can start after four idle cycles following the source's last
+word of the broken tone, as between any two tones. A mismatched tone is
+counted only as a mismatch, also when its words have a gap.
 
 A word accepted at the edge of cycle n is in the input register in cycle n,
 written into its prefetch macro at edge n + 1 and read at edge n + 2. The
