@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=gap_banks",
       "+test=range_lines",
-      "+test=axi_reset_k"
+      "+test=axi_reset_k",
+      "+test=fill_rate"
     ]
   },
   "spec": "doc/specification.rst",

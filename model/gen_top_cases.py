@@ -170,10 +170,26 @@ class Segment:
     def positions(self):
         return (self.last - self.first) // BATCH + 1
 
+    @property
+    def split(self):
+        """True where the last batch also takes the upper half of the
+        position before it, because its own position has 32 tones or fewer."""
+        return self.positions >= 2 and (self.last - self.first) % BATCH < BATCH // 2
+
     def batch_tones(self, p):
         """Tones of the batch position that sequence p uses."""
-        start = self.first + BATCH * (p % self.positions)
-        return range(start, min(start + BATCH, self.last + 1))
+        position = p % self.positions
+        start = self.first + BATCH * position
+        end = min(start + BATCH, self.last + 1)
+        if self.split and position == self.positions - 2:
+            end = start + BATCH // 2
+        elif self.split and position == self.positions - 1:
+            start -= BATCH // 2
+        return range(start, end)
+
+    def position_of(self, tone):
+        """Batch position that a tone of the range belongs to."""
+        return next(q for q in range(self.positions) if tone in self.batch_tones(q))
 
     def reports_of(self, p, lines=None, partial=None):
         """Reports of sequence p from the given lines (default: the mask of p),
@@ -241,12 +257,13 @@ class Segment:
     def passes(self, count, start=0, chained=False, shuffled=False):
         """Full passes with every report sent, tones in order."""
         words = {}
-        for p in range(start, start + count):
-            self.batch(p, shuffled=shuffled)
-            for t in self.range:
-                entry = self.tone(t, p, words.get(t))
-                if chained:
-                    words[t] = entry.expected
+        for number in range(start, start + count):
+            for p in range(number * self.positions, (number + 1) * self.positions):
+                self.batch(p, shuffled=shuffled)
+                for t in self.batch_tones(p):
+                    entry = self.tone(t, p, words.get(t))
+                    if chained:
+                        words[t] = entry.expected
 
     def entry(self):
         return (self.first | self.last << 12 | self.k0 << 24 | self.lines0 << 28
@@ -262,15 +279,16 @@ def workload(rng):
 
 
 def three_batches(rng):
-    # 129 tones in three batch positions: 64, 64 and a last batch of one tone
+    # 129 tones in three batch positions, whose last one has a single tone, so
+    # the batches have 64, 32 and 33 tones
     seg = Segment(rng, 3000, 3128, k=7, lines=0x8181)
-    assert seg.positions == 3 and len(seg.batch_tones(2)) == 1
+    assert seg.positions == 3 and [len(seg.batch_tones(p)) for p in range(3)] == [64, 32, 33]
     fast = 15
     others = seg.lines & ~(1 << fast)
 
     # Line 15 runs one batch ahead, and its report for position 2, which is
     # neither f nor f + 1 while f = 0, is dropped. Were it filed, it would
-    # overwrite line 15's pair 0 in one of the banks.
+    # overwrite line 15's pair 16 in one of the banks.
     leading = seg.rng.shuffle(seg.reports_of(0, lines=1 << fast)) + seg.reports_of(1, lines=1 << fast)
     leading.append(seg.junk(fast, 3128))
     batch_one = seg.rng.shuffle(seg.reports_of(1, lines=others))
@@ -285,7 +303,7 @@ def three_batches(rng):
     seg.batch(3, shuffled=True)
 
     for t in seg.range:
-        seg.tone(t, (t - seg.first) // BATCH)
+        seg.tone(t, seg.position_of(t))
     for t in range(3000, 3004):
         seg.tone(t, 3)
 
@@ -483,6 +501,42 @@ def range_lines(rng):
     return [before, after, late]
 
 
+def fill_rate(rng):
+    # Two positions with a one-tone last position, then three with five tones
+    # in the last and an odd first tone. Both split, so every batch has at
+    # least 32 tones.
+    short = Segment(rng, 1000, 1064, k=6)
+    assert short.split and [len(short.batch_tones(p)) for p in range(2)] == [32, 33]
+    short.passes(2)
+    odd = Segment(rng, 2221, 2353, k=5)
+    assert odd.split and [len(odd.batch_tones(p)) for p in range(3)] == [64, 32, 37]
+    odd.passes(2)
+    return [short, odd, completion_window(rng)]
+
+
+def completion_window(rng):
+    # Line 2's report for tone 350 completes batch 0. Line 12 has sent all of
+    # batch 1 and follows at once with batch 2, whose reports must wait for
+    # bank 0 and not be judged against f = 0. A duplicate right after the
+    # report that completes batch 1 must be dropped and not written.
+    seg = Segment(rng, 348, 710, k=5)
+    assert seg.positions == 6 and not seg.split
+    fast, slow = 12, 2
+    others = ALL_LINES & ~(1 << fast)
+    zero = seg.reports_of(0)
+    closing = next(r for r in zero if (r.line, r.tag) == (slow, 350))
+    seg.send([r for r in zero if r is not closing] + seg.reports_of(1, lines=1 << fast)
+             + [closing] + seg.reports_of(2, lines=1 << fast))
+    seg.send(seg.reports_of(1, lines=others) + [seg.junk(0, 412)])
+    seg.send(seg.reports_of(2, lines=others))
+    for p in range(2):
+        for t in seg.batch_tones(p):
+            seg.tone(t, p)
+    for t in range(476, 480):
+        seg.tone(t, 2)
+    return seg
+
+
 def axi_reset_k(rng):
     segments = []
     for trial in range(16):
@@ -505,6 +559,7 @@ RUNS = {
     "gap_banks": (gap_banks, 18),
     "range_lines": (range_lines, 19),
     "axi_reset_k": (axi_reset_k, 20),
+    "fill_rate": (fill_rate, 21),
 }
 
 

@@ -7,8 +7,8 @@ module ondol_vce_tb;
   localparam int LATENCY_LIMIT = 330;
   localparam int SPEC_LATENCY = 327;
   localparam int MAX_SEGMENTS = 16;
-  localparam int MAX_TONES = 320;
-  localparam int MAX_REPORTS = 4096;
+  localparam int MAX_TONES = 560;
+  localparam int MAX_REPORTS = 6144;
   localparam int AXI_TIMEOUT = 64;
 
   // A tone that starts later than this after axi_rst_n falls means the enable
@@ -1038,8 +1038,9 @@ module ondol_vce_tb;
   endtask
 
   // Range of 129 tones: batches 0, 1 and 2 have positions of their own, and
-  // batch 3 has position 0 again. Line 15 runs one batch ahead in the first
-  // report group.
+  // batch 3 has position 0 again. The last position has one tone, so batch 1
+  // holds tones 64 to 95 and batch 2 tones 96 to 128. Line 15 runs one batch
+  // ahead in the first report group.
   task automatic three_batches(int s);
     int batch_two_report, batch_three_report;
     configure(s);
@@ -1069,7 +1070,7 @@ module ondol_vce_tb;
     // which is after the tone before that has started
     if (report_accept[batch_two_report] <= tone_accept[tone_base[s] + 62])
       fail("a report of batch 2 was taken before batch 0 had been read");
-    if (report_accept[batch_three_report] <= tone_accept[tone_base[s] + 126])
+    if (report_accept[batch_three_report] <= tone_accept[tone_base[s] + 94])
       fail("a report of batch 3 was taken before batch 1 had been read");
     check_counters("three batches");
 
@@ -1691,6 +1692,57 @@ module ondol_vce_tb;
     check_counters("after the trials");
   endtask
 
+  // Every tone offered as soon as ready allows and every report as soon as
+  // error_in takes it, in ranges whose last position is short. The rate must
+  // hold from the first tone of a segment to its last.
+  task automatic run_fill_rate();
+    watchdog = 75000;
+    power_up();
+    for (int s = 0; s < 2; s++) begin
+      int counted = intervals;
+      configure(s);
+      last_start = -1;
+      sustained = 1;
+      run_segment(s);
+      sustained = 0;
+      check_tones_accepted(s);
+      if (intervals - counted != seg_tones(s) - 1)
+        fail($sformatf("segment %0d: %0d rate intervals for %0d tones", s, intervals - counted, seg_tones(s)));
+      check_counters($sformatf("segment %0d", s));
+      stop($sformatf("segment %0d", s));
+    end
+    completion_window(2);
+  endtask
+
+  // Six positions. Line 12's first reports of batch 2 follow the report that
+  // completes batch 0 at once, and must wait for bank 0 instead of being
+  // judged against the old f. A duplicate right after the report that
+  // completes batch 1 is dropped.
+  task automatic completion_window(int s);
+    configure(s);
+    write_reg(STATUS, 32'(1 << DROPPED));
+    read_expect(STATUS, 0, "completion window, STATUS.dropped cleared", 32'(1 << DROPPED));
+    fork
+      source_segment(s);
+      begin
+        send_batch(s, 0);
+        step(20);
+        read_expect(DROPS, count_drops, "completion window, after batch 2 of line 12: DROPS");
+        read_expect(STATUS, 0, "completion window, after batch 2 of line 12: STATUS.dropped",
+                    32'(1 << DROPPED));
+        send_batch(s, 1);
+        step(20);
+        read_expect(DROPS, count_drops, "completion window, after the duplicate: DROPS");
+        send_batch(s, 2);
+      end
+    join
+    wait_drain("completion window");
+    check_tones_accepted(s);
+    check_counters("completion window");
+    read_expect(STATUS, 32'(1 << DROPPED), "completion window, STATUS.dropped after the duplicate",
+                32'(1 << DROPPED));
+  endtask
+
   int watchdog = 200000;
 
   initial begin
@@ -1716,6 +1768,7 @@ module ondol_vce_tb;
         "gap_banks":    run_gap_banks();
         "range_lines":  run_range_lines();
         "axi_reset_k":  run_axi_reset_k();
+        "fill_rate":    run_fill_rate();
         default:        fail({"unknown test ", test});
       endcase
     end

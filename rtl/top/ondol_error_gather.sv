@@ -5,7 +5,8 @@
 // bitmap a cycle later. A bank takes writes only from its release by the
 // scheduler until its batch is complete, so a report for a bank still being
 // read waits in the skid buffer, and completion is found from the bitmaps
-// through two pipeline stages.
+// through two pipeline stages. While a completion may still be on its way
+// through those stages, only a head that cannot depend on it is filed.
 module ondol_error_gather (
   input  logic        clk,
   input  logic        reset_n,
@@ -38,8 +39,11 @@ module ondol_error_gather (
   logic        write_enable;
   logic        write_bank;
   logic [3:0]  write_line;
+  logic [11:0] range_span;
   logic [11:0] span;
   logic [5:0]  last_position;
+  logic        split;
+  logic [5:0]  split_base;
   logic [31:0] missing_pairs;
 
   logic        held_valid;
@@ -60,26 +64,40 @@ module ondol_error_gather (
   logic [5:0]  next_base;
   logic        fill_usable;
   logic        next_usable;
+  logic [4:0]  held_offset;
   logic [4:0]  held_pair;
+  logic        upper_half;
+  logic        at_fill;
+  logic        at_next;
+  logic        at_split;
 
   logic        fill_bank;
   logic [5:0]  fill_position;
   logic [5:0]  next_position;
   logic [5:0]  after_next;
+  logic        fill_last;
+  logic        fill_penult;
+  logic        next_last;
+  logic        next_penult;
   logic        to_fill;
   logic        to_next;
-  logic        fill_open;
-  logic        next_open;
+  logic        usable;
+  logic        target_bank;
+  logic        target_last;
+  logic        fresh;
+  logic        pending;
   logic        filed;
   logic        line_leaving;
   logic        settling;
-  logic [3:0]  recent;
+  logic [4:0]  recent;
   logic        complete;
 
   logic [1:0]        bank_open;
   logic [1:0]        bank_clear;
   logic [1:0]        bank_last;
+  logic [1:0]        bank_penult;
   logic [1:0][15:0]  mask;
+  logic [1:0]        reported_bit;
   logic [1:0][15:0]  line_done;
   logic [1:0]        bank_done;
 
@@ -93,11 +111,15 @@ module ondol_error_gather (
   // in normal operation this is the live range. An AXI reset while enabled
   // changes the range at once, and the reports that are still held here are
   // then filed under the range they were accepted in.
+  assign range_span = last_tone - first_tone;
+
   always_ff @(posedge clk) begin
     if (clear) begin
-      span                    <= last_tone - first_tone;
+      span                    <= range_span;
+      split                   <= range_span[11:6] != 6'd0 && !range_span[5];
       {first_high, first_low} <= first_tone;
       last_low                <= last_tone[5:0];
+      split_base              <= first_high + last_position - 6'd1;
     end
   end
 
@@ -134,8 +156,30 @@ module ondol_error_gather (
   assign {held_high, held_low} = held_tone;
   assign below_first = held_low < first_low;
 
-  assign to_fill = below_first ? held_high == fill_base + 6'd1 : held_high == fill_base;
-  assign to_next = (below_first ? held_high == next_base + 6'd1 : held_high == next_base) && !to_fill;
+  assign at_fill  = below_first ? held_high == fill_base + 6'd1 : held_high == fill_base;
+  assign at_next  = below_first ? held_high == next_base + 6'd1 : held_high == next_base;
+  assign at_split = below_first ? held_high == split_base + 6'd1 : held_high == split_base;
+
+  // Split range. Where the last position has 32 tones or fewer, the last
+  // batch also takes the upper half of the position before it.
+  assign held_offset = 5'((held_low - first_low) >> 1);
+  assign upper_half  = held_offset[4];
+
+  always_comb begin
+    if (split && fill_last)
+      to_fill = at_fill || at_split && upper_half;
+    else if (split && fill_penult)
+      to_fill = at_fill && !upper_half;
+    else
+      to_fill = at_fill;
+
+    if (split && next_last)
+      to_next = !to_fill && (at_next || at_fill && upper_half);
+    else if (split && next_penult)
+      to_next = !to_fill && at_next && !upper_half;
+    else
+      to_next = !to_fill && at_next;
+  end
 
   // In range means tone - first <= last - first. Only the last position can
   // hold tones beyond last, and there the low six bits of tone - first must
@@ -146,31 +190,39 @@ module ondol_error_gather (
                                : !below_first && held_low <= last_low;
   assign even      = held_tone[0] == first_low[0];
 
-  assign fill_usable = even && (fill_position < last_position || fill_position == last_position && low_fits);
-  assign next_usable = even && (next_position < last_position || next_position == last_position && low_fits);
+  assign fill_usable = even && (!fill_last || !at_fill || low_fits);
+  assign next_usable = even && (!next_last || !at_next || low_fits);
 
-  // Filing. A range of one batch has no next position, so f takes everything.
-  assign fill_open = bank_open[fill_bank] & ~settling;
-  assign next_open = bank_open[~fill_bank];
+  assign usable      = to_fill ? fill_usable : to_next & next_usable;
+  assign target_bank = to_fill ? fill_bank : ~fill_bank;
+  assign target_last = split & (to_fill ? fill_last : next_last);
+  assign held_pair   = {held_offset[4] ^ target_last, held_offset[3:0]};
 
-  assign filed = held_valid & ~flush & (to_fill ? fill_usable & fill_open : to_next & next_usable & next_open);
-  assign report_dropped = held_valid & (flush | ~(to_fill ? fill_usable : to_next & next_usable));
-
-  // In a range of one or two batches, batch f + 2 or f + 1 has the position
-  // of f, so a report for it could overwrite f in the cycles before f is seen
-  // to be complete. There a report for the filling position waits until the
-  // last write or mask change of the filling bank has gone through the
-  // completion stages. Longer ranges need no wait, because no other batch
-  // with f's position can be written before f has been read.
-  assign line_leaving = |(mask[fill_bank] & ~line_enables);
-  assign settling = last_position <= 6'd1 && (line_leaving || |recent);
+  // Settling. A write, a line leaving a mask or a bank clear can complete a
+  // batch up to five edges later: write register, bitmap, line done, bank
+  // done, then the step of f. Where f + 1 is complete already, f steps again
+  // on the next edge, so the decode against f and f + 1 may be stale for
+  // five cycles after any of these events.
+  assign line_leaving = |((mask[0] | mask[1]) & ~line_enables);
+  assign settling = line_leaving | (|recent);
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      recent <= 4'b0;
+      recent <= 5'b0;
     else
-      recent <= {recent[2:0], (filed & to_fill) | line_leaving};
+      recent <= {recent[3:0], filed | line_leaving | release_bank | clear};
   end
+
+  // A head for f or f + 1 whose line has not yet reported its pair in that
+  // bank keeps the batch incomplete, so its decode holds while settling. The
+  // bit select reaches only the filing decision, never the write data.
+  assign pending = write_enable && write_bank == target_bank && write_line == held_line && write_pair == held_pair;
+  assign fresh = mask[target_bank][held_line] & line_enables[held_line] & ~reported_bit[target_bank] & ~pending;
+
+  // Filing. A range of one batch has no next position, so f takes everything.
+  // Any other head waits until nothing is settling before it is filed or dropped.
+  assign filed = held_valid & ~flush & usable & bank_open[target_bank] & (~settling | fresh);
+  assign report_dropped = held_valid & (flush | ~usable & ~settling);
 
   // Write register, which keeps the compare off the bitmap's wide fan-out.
   // The macro strobes, bit 2 bank + half, are decoded here as well, so the
@@ -185,10 +237,8 @@ module ondol_error_gather (
     end
   end
 
-  assign held_pair = 5'((held_low - first_low) >> 1);
-
   always_ff @(posedge clk) begin
-    write_bank <= to_fill ? fill_bank : ~fill_bank;
+    write_bank <= target_bank;
     write_line <= held_line;
     write_pair <= held_pair;
     write_data <= held_data;
@@ -208,6 +258,10 @@ module ondol_error_gather (
       next_position <= last_position == 6'd0 ? 6'd0 : 6'd1;
       fill_base     <= first_tone[11:6];
       next_base     <= last_position == 6'd0 ? first_tone[11:6] : first_tone[11:6] + 6'd1;
+      fill_last     <= last_position == 6'd0;
+      fill_penult   <= last_position == 6'd1;
+      next_last     <= last_position <= 6'd1;
+      next_penult   <= last_position == 6'd2;
     end else begin
       if (complete) begin
         fill_bank     <= ~fill_bank;
@@ -215,6 +269,10 @@ module ondol_error_gather (
         next_position <= after_next;
         fill_base     <= next_base;
         next_base     <= next_position == last_position ? first_high : next_base + 6'd1;
+        fill_last     <= next_last;
+        fill_penult   <= next_penult;
+        next_last     <= after_next == last_position;
+        next_penult   <= after_next == last_position - 6'd1;
       end
       if (release_bank)
         read_bank <= ~read_bank;
@@ -229,8 +287,8 @@ module ondol_error_gather (
   // it, and closes when its batch is complete.
   for (genvar bank = 0; bank < 2; bank++) begin : gen_bank
     assign bank_clear[bank] = clear | (release_bank & read_bank == 1'(bank));
-    assign bank_last[bank] = 1'(bank) == fill_bank ? fill_position == last_position
-                                                   : next_position == last_position;
+    assign bank_last[bank]   = 1'(bank) == fill_bank ? fill_last : next_last;
+    assign bank_penult[bank] = 1'(bank) == fill_bank ? fill_penult : next_penult;
 
     always_ff @(posedge clk) begin
       if (bank_clear[bank])
@@ -249,16 +307,35 @@ module ondol_error_gather (
     end
 
     // Bitmap and completion. A bank cleared for the last batch of the range
-    // starts with the pairs it lacks already set. Bits only set and lines only
+    // starts with the pairs it lacks already set, and so does the batch that
+    // gives its upper half to a split last batch. Bits only set and lines only
     // leave the mask while the bank is open, so a stale stage never completes
     // a batch early.
+    logic [31:0]  preset;
+    logic [511:0] bitmap;
+
+    always_comb begin
+      if (split && bank_last[bank])
+        preset = {missing_pairs[15:0], 16'b0};
+      else if (split && bank_penult[bank])
+        preset = {16'hFFFF, 16'b0};
+      else if (bank_last[bank])
+        preset = missing_pairs;
+      else
+        preset = 32'b0;
+    end
+
+    assign reported_bit[bank] = bitmap[{held_line, held_pair}];
+
     for (genvar line = 0; line < 16; line++) begin : gen_line
       logic [31:0] reported;
       logic        done;
 
+      assign bitmap[32 * line +: 32] = reported;
+
       always_ff @(posedge clk) begin
         if (bank_clear[bank]) begin
-          reported <= bank_last[bank] ? missing_pairs : 32'b0;
+          reported <= preset;
           done     <= 1'b0;
         end else begin
           if (write_enable && write_bank == 1'(bank) && write_line == 4'(line))

@@ -80,6 +80,12 @@ module ondol_tone_scheduler (
 
   logic [11:0] expected_tone;
   logic [11:0] expected_offset;
+  logic [11:0] range_span;
+  logic        split;
+  logic [5:0]  split_position;
+  logic [5:0]  last_position;
+  logic        in_split_half;
+  logic        in_last_batch;
   logic        batch_end;
   logic        tone_match;
   logic        chain_start;
@@ -180,8 +186,22 @@ module ondol_tone_scheduler (
     end
   end
 
-  // Expected tone
-  assign batch_end = expected_tone == last_tone || expected_offset[5:0] == 6'd63;
+  // Expected tone. Where the last position has 32 tones or fewer, the last
+  // batch starts halfway through the position before it.
+  assign range_span = last_tone - first_tone;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      split          <= range_span[11:6] != 6'd0 && !range_span[5];
+      split_position <= range_span[11:6] - 6'd1;
+      last_position  <= range_span[11:6];
+    end
+  end
+
+  assign in_split_half = split && expected_offset[11:6] == split_position;
+  assign in_last_batch = split && (expected_offset[11:6] == last_position || in_split_half && expected_offset[5]);
+  assign batch_end = expected_tone == last_tone
+                  || (in_split_half ? expected_offset[5:0] == 6'd31 : expected_offset[5:0] == 6'd63);
 
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -225,7 +245,7 @@ module ondol_tone_scheduler (
   // has passed, and only then may the next one be written.
   assign read_enable = reading;
   assign read_row    = load_row;
-  assign read_pair   = expected_offset[5:1];
+  assign read_pair   = {expected_offset[5] ^ in_last_batch, expected_offset[4:1]};
   assign read_odd    = expected_offset[0];
   assign final_write = vector_write & vector_row == 3'd7;
 
