@@ -356,11 +356,21 @@ Tone range and batches
 Software sets the first and last tone (``first`` to ``last``, at least eight
 tones). The block refreshes the tones of the range in order and starts again at
 ``first`` after ``last``, for as long as it is enabled. The range is cut into
-batches of 64 tones from ``first``: batch b holds tones first + 64b to
-first + 64b + 63, and the last batch of the range can be shorter. Batches are
-numbered in the order in which they are used, so with a range of 200 tones the
-batch sequence is 0, 1, 2, 3, 0, 1, and so on by position, while the block
-counts sequence numbers 0, 1, 2, 3, 4, 5.
+P positions of 64 tones from ``first``. Position p holds tones first + 64p to
+first + 64p + 63, and the last position, P - 1, holds the remaining
+r = (last - first) mod 64 + 1 tones.
+
+Each position is one batch, except where P is two or more and r is 32 or less.
+Then the last batch also takes the last 32 tones of position P - 2, so batch
+P - 2 has 32 tones and the last batch 32 + r. We do this because a batch must
+fill while the batch before it is read (see Latency and rate), and a very short
+batch leaves too little time. For example, the range 1000 to 1064 has the
+batches 1000 to 1031 and 1032 to 1064, and the range 3000 to 3128 has 3000 to
+3063, 3064 to 3095 and 3096 to 3128.
+
+Batches are numbered in the order in which they are used, so with a range of
+200 tones the batch sequence is 0, 1, 2, 3, 0, 1, and so on by position, while
+the block counts sequence numbers 0, 1, 2, 3, 4, 5.
 
 Error reports
 ^^^^^^^^^^^^^
@@ -380,6 +390,9 @@ gather keeps a filling batch, sequence number f, which starts at 0.
   is written into bank (f + 1) mod 2. This lets a fast line run one batch ahead.
 * Any other report is dropped and counted.
 
+A report belongs to the batch that holds its tone t, so under the split a
+report for the upper half of position P - 2 goes to the last batch.
+
 A bank can be written for sequence s only once it has been read out for
 sequence s - 2. Until then a report for s waits in the skid buffer with
 ``error_in_ready`` low. Without this stall a report for the next batch would
@@ -389,28 +402,41 @@ Each bank keeps its own completion bitmap (16 lines by 32 tone pairs) and its
 own line mask. The mask is loaded from the line enables when the bank is
 cleared for a new batch, and a line that is disabled afterwards drops out of
 the mask at once. A line that is enabled later joins only with the next batch,
-because its samples in this bank may belong to an older batch. Batch f is
-complete when every line in its bank's mask has reported every tone pair of
-the batch. The filling batch then becomes f + 1.
+because its samples in this bank may belong to an older batch. A cleared bank
+starts with the bits of the pairs that its batch does not have already set.
+Batch f is complete when every line in its bank's mask has reported every tone
+pair of the batch. The filling batch then becomes f + 1.
 
-With a range of one or two batches, a later batch has the same position as
-batch f. A report for that position then waits a few cycles after each write
-until the completion state has settled, so that a report of the next pass
-cannot land in batch f just before f is seen complete. Such a batch fills at
-about one report every five cycles, which is still far faster than its tones
-are read.
+Completion is found through the write register, the bitmap, the line-done and
+the bank-done registers, and f steps on the edge after that. Where batch f + 1
+is complete already, it steps again on the next edge. So for five cycles after
+a write, a line leaving a mask or a bank clear, the gather's view of f can be
+stale. During those cycles a report is written at once only if it is for f or
+f + 1, its line is enabled and in that bank's mask, and its line and pair bit
+is clear in that bank's bitmap and not in the write register. Such a batch
+cannot be complete, so the decode holds. Any other report (a second report for
+a pair, a line outside the mask, or one that would be dropped) waits with
+``error_in_ready`` low until the five cycles have passed, and is then written
+or dropped by the rules above. The banks therefore fill at one report a cycle
+in every range, and no report is written or dropped against a completion that
+is still on its way.
 
 Each bank holds 16 lines by 32 tone pairs of 64 bits. Lines 0 to 7 are in the
 bank's first macro and lines 8 to 15 in its second, at address
-{line[2:0], pair[4:0]}.
+{line[2:0], pair[4:0]}. The pair index is ((t - first) mod 64) / 2, with bit 4
+inverted in a last batch that takes half of position P - 2. The pairs 16 to 31
+of position P - 2 then go to 0 to 15, and the pairs of position P - 1 to 16
+and up. The split point is even, so no pair lies on both sides of it.
 
 Tone scheduler
 ^^^^^^^^^^^^^^
 
 The scheduler reads batches in sequence, r starting at 0. Before a tone can
 start, its error vector is read from bank r mod 2 into the vector register:
-two reads a cycle, one from each macro of the bank, for eight cycles. A line
-outside the bank's mask, or disabled now, gets a zero element.
+two reads a cycle, one from each macro of the bank, for eight cycles. The pair
+address is the one the gather writes, ((t - first) mod 64) / 2 with bit 4
+inverted for the tones of a last batch that takes half of position P - 2. A
+line outside the bank's mask, or disabled now, gets a zero element.
 ``factor_in_ready`` rises for a new tone only when all of these hold:
 
 * the global enable is set and neither reset is active,
@@ -427,7 +453,8 @@ words of the tone have been accepted, and then falls. The scheduler checks
   the LINES register ANDed with the mask of the bank that the vector came from,
   so a line outside the mask is bypassed with a zero element. The expected tone moves to the
   next in the range, and after the vector of a batch's last tone is loaded the
-  bank is released for sequence r + 2 and r moves on.
+  bank is released for sequence r + 2 and r moves on. Under the split, the
+  last tone of batch P - 2 is the one at offset 31 in its position.
 * A mismatch consumes all 98 words, drops them and counts the tone. Nothing
   enters the chain and the expected tone stays the same. The dropped tone takes
   its 102-cycle slot.
@@ -482,8 +509,19 @@ block latency                           327
 ======================================= ======
 
 The limit is 330 cycles, and the precoder schedules its writes on the figure.
-The sustained rate is one tone every 102 cycles, as long as the store offers
-factors and the reports keep one batch ahead.
+The sustained rate is one tone every 102 cycles for every range that RANGE
+accepts, as long as the store offers factors and the reports keep one batch
+ahead.
+
+The rate holds because every batch fills in time. Batch s can be written once
+the vector of the last tone of batch s - 2 has been loaded, and it must be
+complete before the first tone after batch s - 1 starts. The window is thus
+about as long as batch s - 1 takes to run. A batch has at most 16 x 32 = 512
+reports, which the gather writes at one a cycle. With two or more positions
+every batch has at least 32 tones, so the window is at least 32 slots
+(3,264 cycles). With one position batch s - 1 has as many tones as batch s,
+and its window of 102 cycles a tone is far longer than the eight reports a
+tone that batch s needs.
 
 Clocks
 ------
