@@ -1694,12 +1694,16 @@ module ondol_vce_tb;
 
   // Every tone offered as soon as ready allows and every report as soon as
   // error_in takes it, in ranges whose last position is short. The rate must
-  // hold from the first tone of a segment to its last.
+  // hold from the first tone of a segment to its last, and the first two
+  // batches, whose banks are open from the start, must go in at one report a
+  // cycle.
   task automatic run_fill_rate();
     watchdog = 75000;
     power_up();
     for (int s = 0; s < 2; s++) begin
       int counted = intervals;
+      int first_report = report_base[s];
+      int second_end = batch_start(s, 2) - 1;
       configure(s);
       last_start = -1;
       sustained = 1;
@@ -1708,6 +1712,10 @@ module ondol_vce_tb;
       check_tones_accepted(s);
       if (intervals - counted != seg_tones(s) - 1)
         fail($sformatf("segment %0d: %0d rate intervals for %0d tones", s, intervals - counted, seg_tones(s)));
+      if (report_accept[second_end] - report_accept[first_report] != second_end - first_report)
+        fail($sformatf("segment %0d: batches 0 and 1 took %0d cycles for %0d reports", s,
+                       report_accept[second_end] - report_accept[first_report] + 1,
+                       second_end - first_report + 1));
       check_counters($sformatf("segment %0d", s));
       stop($sformatf("segment %0d", s));
     end

@@ -325,7 +325,14 @@ module ondol_error_gather (
         preset = 32'b0;
     end
 
-    assign reported_bit[bank] = bitmap[{held_line, held_pair}];
+    // Both halves are selected from the head's flops alone, and the decode
+    // picks between them last
+    logic lower_bit;
+    logic upper_bit;
+
+    assign lower_bit = bitmap[{held_line, 1'b0, held_offset[3:0]}];
+    assign upper_bit = bitmap[{held_line, 1'b1, held_offset[3:0]}];
+    assign reported_bit[bank] = held_pair[4] ? upper_bit : lower_bit;
 
     for (genvar line = 0; line < 16; line++) begin : gen_line
       logic [31:0] reported;
