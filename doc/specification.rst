@@ -419,7 +419,9 @@ a pair, a line outside the mask, or one that would be dropped) waits with
 ``error_in_ready`` low until the five cycles have passed, and is then written
 or dropped by the rules above. The banks therefore fill at one report a cycle
 in every range, and no report is written or dropped against a completion that
-is still on its way.
+is still on its way. A report with the position of a batch that has just
+completed, such as the first report of the next batch in a range of one
+position, waits up to five cycles.
 
 Each bank holds 16 lines by 32 tone pairs of 64 bits. Lines 0 to 7 are in the
 bank's first macro and lines 8 to 15 in its second, at address

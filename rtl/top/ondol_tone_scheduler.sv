@@ -186,8 +186,9 @@ module ondol_tone_scheduler (
     end
   end
 
-  // Expected tone. Where the last position has 32 tones or fewer, the last
-  // batch starts halfway through the position before it.
+  // Expected tone. In a range of two or more positions whose last position
+  // has 32 tones or fewer, the last batch starts halfway through the position
+  // before it.
   assign range_span = last_tone - first_tone;
 
   always_ff @(posedge clk) begin
