@@ -383,7 +383,26 @@ def mismatch(rng):
     second.batch(1)
     for t in range(520, 524):
         second.tone(t, 1)
-    return [first, second]
+    falls = [enable_fall(rng, mismatch) for mismatch in (True, True, False, False)]
+    return [first, second] + falls
+
+
+def enable_fall(rng, mismatch):
+    # The enable falls as word 0 of the expected tone is taken, after a
+    # mismatch or after a pause in the middle of the batch
+    seg = Segment(rng, 3537, 3544, k=6, scale=FULL)
+    seg.batch(0)
+    seg.batch(1)
+    if mismatch:
+        seg.tone(3536, 0, mismatch=True)
+        seg.tone(3537, 0)
+    else:
+        for t in range(3537, 3542):
+            seg.tone(t, 0)
+
+    # Batch 2 waits for bank 0, and the flush drops what the skid buffer took
+    seg.send([seg.junk(line, tag) for line, tag in ((4, 3537), (9, 3539), (13, 3541))])
+    return seg
 
 
 def reset_phases(rng):
@@ -480,7 +499,30 @@ def range_lines(rng):
     late.batch(2)
     for t in late.range:
         late.tone(t, 2)
-    return [before, after, late]
+    return [before, after, late, rejoin(rng)]
+
+
+def rejoin(rng):
+    # Line 11 is disabled and enabled again after tone 1446's vector is loaded
+    # and before the tone starts. Both banks drop it, and bank 0 takes it back
+    # when it is released for batch 2. Line 11 still reports for batch 1, which
+    # must be complete without the disable, or batch 2 would overwrite it.
+    seg = Segment(rng, 1440, 1447, k=5)
+    leaving = ALL_LINES & ~(1 << 11)
+    seg.batch(0)
+    seg.masks[1] = leaving
+    seg.batch(1, lines=ALL_LINES)
+    for t in seg.range:
+        if t == 1446:
+            seg.masks[0] = leaving
+        seg.tone(t, 0)
+    for t in seg.range:
+        seg.tone(t, 1)
+    seg.masks[2] = ALL_LINES
+    seg.batch(2)
+    for t in seg.range:
+        seg.tone(t, 2)
+    return seg
 
 
 def axi_reset_k(rng):

@@ -1199,10 +1199,11 @@ module ondol_vce_tb;
     b_hold = 0;
   endtask
 
-  // Mismatched tones, refused writes while enabled, a core reset mid-stream
+  // Mismatched tones, refused writes while enabled, a core reset mid-stream,
+  // then the enable falling as word 0 of a tone is taken
   task automatic run_mismatch();
     int reset_at = tone_base[0] + 12;
-    watchdog = 8000;
+    watchdog = 16000;
     power_up();
     register_checks();
     configure(0);
@@ -1234,6 +1235,80 @@ module ondol_vce_tb;
     run_segment(1);
     check_tones_accepted(1);
     check_counters("after the restart");
+    stop("after the restart");
+
+    enable_falls(2, 0);
+    enable_falls(3, 1);
+    enable_falls(4, 0);
+    enable_falls(5, 1);
+  endtask
+
+  // The CONTROL write of 0 lands as word 0 of the segment's last tone is
+  // taken, at the edge at which the enable falls (late 0) or at the edge
+  // after it (late 1). Ahead of that tone comes either a mismatch, which fixes
+  // the edge of the next word 0, or a pause until the block is idle. Two
+  // reports for batch 2 wait in the skid buffer until the flush drops them,
+  // so DROPS shows whether a flush came while the tone was in flight.
+  task automatic enable_falls(int s, int late);
+    int last = tone_base[s] + seg_tones(s) - 1;
+    int fall, taken_before, held;
+    logic [31:0] drops_before;
+    string what = $sformatf("enable falling %0d edges before word 0 in segment %0d", late, s);
+    note(what);
+    configure(s);
+    send_batch(s, 0);
+    send_batch(s, 1);
+    taken_before = reports_accepted;
+    rep_deadline = cycle + 60;
+    send_batch(s, 2);
+    rep_deadline = -1;
+    held = reports_accepted - taken_before;
+    if (held != 2) fail($sformatf("%s: %0d reports for batch 2 held, expected 2", what, held));
+    read_reg(DROPS, drops_before);
+
+    // word 0 of the expected tone follows a mismatch after exactly one slot
+    w_accept = -1;
+    if (tone_dropped(tone_base[s])) begin
+      src_phase = late ? 0 : 1;
+      fork
+        source_segment(s);
+        begin
+          wait_accepted(tone_base[s]);
+          fall = tone_accept[tone_base[s]] + SLOT - late;
+          while (cycle < fall - 4) step();
+          write_reg(CONTROL, 0);
+        end
+      join
+    end else begin
+      bit started;
+      source(tone_base[s], seg_tones(s) - 1);
+      wait_drain(what);
+      wait_idle(what);
+      while (axi_clk) step();
+      fall = cycle + 4;
+      fork
+        write_reg(CONTROL, 0);
+        begin
+          while (cycle < fall + late) step();
+          send_tone(last, started);
+        end
+      join
+    end
+
+    // the enable falls two AXI edges after the data handshake
+    if (w_accept + 3 != fall || tone_accept[last] != fall + late)
+      fail($sformatf("%s: enable fell at %0d and word 0 was taken at %0d", what, w_accept + 3, tone_accept[last]));
+    write_expect(RANGE, range_of(0), SLVERR);
+    read_expect(STATUS, 0, {what, ", STATUS in flight"}, 32'h3);
+    while (tone_output[last] < 0) step();
+    step(WORDS - 18);
+    read_expect(DROPS, drops_before, {what, ", DROPS before the tone has left"});
+    wait_idle(what);
+    read_expect(DROPS, drops_before + held, {what, ", DROPS after the flush"});
+    wait_drain(what);
+    check_tones_accepted(s);
+    read_expect(RANGE, range_of(s), what);
+    check_counters(what);
   endtask
 
   // Resets at several phases of the traffic
@@ -1620,10 +1695,11 @@ module ondol_vce_tb;
     check_counters("banks");
   endtask
 
-  // Range change after traffic, then a line enabled while its bank is read
+  // Range change after traffic, a line enabled while its bank is read, and a
+  // line disabled and enabled again between a tone's vector load and its start
   task automatic run_range_lines();
     int batch_end;
-    watchdog = 13000;
+    watchdog = 20000;
     power_up();
     configure(0);
     fork
@@ -1659,6 +1735,37 @@ module ondol_vce_tb;
     join
     check_tones_accepted(2);
     check_counters("late line");
+    stop("late line");
+    line_rejoins(3);
+  endtask
+
+  // Line 11 leaves and rejoins between the vector load of tone 1446, about 50
+  // cycles after tone 1445 started, and its start. It must stay bypassed for
+  // the rest of batch 0 and in batch 1.
+  task automatic line_rejoins(int s);
+    int previous = tone_base[s] + 5;
+    int leave, back;
+    note("line 11 off and on before a tone starts");
+    configure(s);
+    fork
+      run_segment(s);
+      begin
+        wait_accepted(previous);
+        step(76);
+        write_reg(LINES, 32'hF7FF);
+        leave = w_accept;
+        write_reg(LINES, 32'hFFFF);
+        back = w_accept;
+      end
+    join
+    if (leave - tone_accept[previous] < 60)
+      fail("line 11 left before the vector of tone 1446 could have been loaded");
+    if (back + 4 >= tone_accept[previous + 1])
+      fail("line 11 came back after tone 1446 started");
+    note($sformatf("LINES data taken %0d and %0d cycles after tone 1445 started", leave + 1 - tone_accept[previous],
+                   back + 1 - tone_accept[previous]));
+    check_tones_accepted(s);
+    check_counters("line 11 rejoined");
   endtask
 
   // AXI reset close to a clk edge around a tone start: k is never half reset

@@ -70,6 +70,7 @@ module ondol_tone_scheduler (
   logic        clear;
 
   logic        take;
+  logic        start_taken;
   logic        port_open;
   logic [6:0]  head_count;
   logic        last_word;
@@ -111,14 +112,17 @@ module ondol_tone_scheduler (
   assign take = factor_valid & factor_ready;
   assign factor_start = ~port_open & factor_first;
   assign factor_word = port_open & ~factor_first;
+  assign start_taken = take & factor_start;
   assign port_close = take & factor_word & last_word;
   assign framing_error = take & ~factor_start & ~factor_word;
 
-  assign start_allowed = enable & vector_loaded
+  // Ready is never raised in a flush cycle, because the flush clears the
+  // vector and the expected tone under a word 0 taken at the next edge
+  assign start_allowed = enable & ~flush & vector_loaded
                        & since_start == 7'(SLOT_CYCLES - 2)
                        & since_end == 2'(GAP_CYCLES - 1);
 
-  assign factor_accept = (port_open & ~port_close) | (take & factor_start) | (~port_open & start_allowed);
+  assign factor_accept = (port_open & ~port_close) | start_taken | (~port_open & start_allowed);
 
   // Words of the tone taken so far. The count runs a cycle behind, from the
   // input register, and the word taken at the last edge is added in the
@@ -170,8 +174,8 @@ module ondol_tone_scheduler (
   assign tone_mismatch = head_valid & head_start & ~tone_match;
   assign tone_started = chain_start;
 
-  // A line enabled now but outside the mask of the vector's bank has no
-  // sample in the vector, so the tone bypasses it like a disabled line
+  // A line enabled now but outside the vector's mask has no valid sample in
+  // the vector, so the tone bypasses it like a disabled line
   always_ff @(posedge clk) begin
     if (chain_start) begin
       tone_shift   <= forget_shift;
@@ -279,7 +283,6 @@ module ondol_tone_scheduler (
   always_ff @(posedge clk) begin
     fetch_row <= load_row;
     if (fetch_valid) begin
-      vector_mask <= read_mask;
       vector_row  <= fetch_row;
       low_used    <= read_mask[{1'b0, fetch_row}] && line_enables[{1'b0, fetch_row}];
       high_used   <= read_mask[{1'b1, fetch_row}] && line_enables[{1'b1, fetch_row}];
@@ -291,9 +294,19 @@ module ondol_tone_scheduler (
   assign vector_low  = low_used ? low_sample : 32'b0;
   assign vector_high = high_used ? high_sample : 32'b0;
 
+  // The vector's copy of the bank mask keeps shrinking with LINES until the
+  // tone starts, as the bank's own mask does. The last vector of a batch
+  // starts after its bank has been released and its mask reloaded, so the
+  // copy cannot be taken from the bank at the start.
+  always_ff @(posedge clk) begin
+    vector_mask <= (fetch_valid ? read_mask : vector_mask) & line_enables;
+  end
+
   // Idle and flush. The drain count and the idle register take one cycle more
   // than a word's flight, so idle rises just after the last word has left the
-  // output register.
+  // output register. Idle falls at the edge that takes a word 0. Ready is
+  // registered, so a word 0 can still be taken at the two edges after the
+  // enable falls, and the flush waits until ready is low.
   always_ff @(posedge clk) begin
     if (!reset_n)
       drain <= 9'd0;
@@ -308,8 +321,8 @@ module ondol_tone_scheduler (
       idle  <= 1'b1;
       flush <= 1'b0;
     end else begin
-      idle  <= ~port_open & ~word_valid & drain == 9'd0;
-      flush <= ~enable & idle;
+      idle  <= ~port_open & ~start_taken & ~word_valid & drain == 9'd0;
+      flush <= ~enable & idle & ~factor_ready;
     end
   end
 
