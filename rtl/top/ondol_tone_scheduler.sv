@@ -116,8 +116,8 @@ module ondol_tone_scheduler (
   assign port_close = take & factor_word & last_word;
   assign framing_error = take & ~factor_start & ~factor_word;
 
-  // Ready is never raised in a flush cycle, because the flush clears the
-  // vector and the expected tone under a word 0 taken at the next edge
+  // Ready stays low in a flush cycle, because the flush clears the vector
+  // and the expected tone that a word 0 taken at the next edge would use
   assign start_allowed = enable & ~flush & vector_loaded
                        & since_start == 7'(SLOT_CYCLES - 2)
                        & since_end == 2'(GAP_CYCLES - 1);
@@ -174,8 +174,8 @@ module ondol_tone_scheduler (
   assign tone_mismatch = head_valid & head_start & ~tone_match;
   assign tone_started = chain_start;
 
-  // A line enabled now but outside the vector's mask has no valid sample in
-  // the vector, so the tone bypasses it like a disabled line
+  // A line enabled now but outside the vector's mask is bypassed like a
+  // disabled line, and the chain feed sends it a zero element
   always_ff @(posedge clk) begin
     if (chain_start) begin
       tone_shift   <= forget_shift;
@@ -304,9 +304,9 @@ module ondol_tone_scheduler (
 
   // Idle and flush. The drain count and the idle register take one cycle more
   // than a word's flight, so idle rises just after the last word has left the
-  // output register. Idle falls at the edge that takes a word 0. Ready is
-  // registered, so a word 0 can still be taken at the two edges after the
-  // enable falls, and the flush waits until ready is low.
+  // output register, and falls at the edge that takes a word 0. Ready is a
+  // flop, so a word 0 can still be taken at the edge at which the enable
+  // falls and at the next one. The flush therefore waits until ready is low.
   always_ff @(posedge clk) begin
     if (!reset_n)
       drain <= 9'd0;
