@@ -108,8 +108,11 @@ even where its strobe would also be refused.
 
 CONTROL
   ``enable`` starts and stops the refresh. When it falls, tones already started
-  finish and no new tone starts. Once the block is idle with the enable low,
-  both banks are flushed and the next enable starts from the first tone.
+  finish and no new tone starts. Because ``factor_in_ready`` is registered, a
+  word 0 can still be accepted at the ``clk`` edge at which the enable falls
+  and at the edge after it, and that tone finishes like the others. Once the
+  block is idle with the enable low, both banks are flushed and the next
+  enable starts from the first tone.
 
 FORGET
   A write of a value outside 4 to 10 is answered SLVERR and changes nothing.
@@ -117,8 +120,11 @@ FORGET
 
 RANGE
   A write is accepted only while ``enable`` is low and STATUS.idle is set, and
-  only if first <= last and last - first + 1 >= 8. Any other write is answered
-  SLVERR and changes nothing. The bits [15:12] and [31:28] are ignored.
+  only if first <= last and last - first + 1 >= 8. It can be carried out two
+  AXI cycles after the write that cleared ``enable`` at the earliest, when a
+  tone started at the fall has already cleared STATUS.idle. Any other write is
+  answered SLVERR and changes nothing. The bits [15:12] and [31:28] are
+  ignored.
 
 LINES
   Bit l enables line l. A line that is disabled stops counting toward batch
@@ -128,11 +134,13 @@ LINES
 
 STATUS
   ``idle`` is set when no tone is between the factor input and the output
-  stage. It rises in the cycle after the last ``factor_out_valid`` word, and
-  after a mismatched tone once its last word has been accepted. ``running`` is set while the enable is set and the core is out of
-  reset. Bits 2 to 5 are sticky. Writing 1 to a sticky bit clears it, and a
-  write of 0 leaves it. A sticky bit that is set by an event in the same cycle
-  as the clearing write stays set.
+  stage. It falls at the edge at which a word 0 is accepted. It rises in the
+  cycle after the last ``factor_out_valid`` word, and after a mismatched tone
+  once its last word has been accepted. A read shows a change one or two
+  ``clk`` cycles later, at the next ``axi_clk`` edge. ``running`` is set while
+  the enable is set and the core is out of reset. Bits 2 to 5 are sticky.
+  Writing 1 to a sticky bit clears it, and a write of 0 leaves it. A sticky bit
+  that is set by an event in the same cycle as the clearing write stays set.
 
 Counters
   32-bit counters in the core domain, cleared by the core reset only, and

@@ -425,9 +425,13 @@ words of the tone have been accepted, and then falls. The scheduler checks
 * A match starts the tone. The forgetting shift and the line enables are taken
   at this point and hold for the whole tone. The enables sent with the tone are
   the LINES register ANDed with the mask of the bank that the vector came from,
-  so a line outside the mask is bypassed with a zero element. The expected tone moves to the
-  next in the range, and after the vector of a batch's last tone is loaded the
-  bank is released for sequence r + 2 and r moves on.
+  so a line outside the mask is bypassed with a zero element. The scheduler
+  keeps a copy of that mask with the vector, and a line that is disabled after
+  the vector has been read leaves the copy at once, as it leaves the bank's
+  mask. The line then stays bypassed in that tone even if it is enabled again
+  before the tone starts. The expected tone moves to the next in the range, and
+  after the vector of a batch's last tone is loaded the bank is released for
+  sequence r + 2 and r moves on.
 * A mismatch consumes all 98 words, drops them and counts the tone. Nothing
   enters the chain and the expected tone stays the same. The dropped tone takes
   its 102-cycle slot.
@@ -543,15 +547,31 @@ Disable, idle and flush
 ^^^^^^^^^^^^^^^^^^^^^^^
 
 The block is idle when no tone is anywhere between the factor input and the
-output stage. While the global enable is low, no new tone starts and
-``error_in_ready`` is low. Once the enable is low and the block is idle, both
-banks, their bitmaps and masks are cleared, the filling and reading sequences
-return to 0 and the expected tone to ``first``. The next enable therefore
-starts from a clean state, with the range that was written while the block was
-disabled. Reports still in the skid buffer at the flush are dropped and
-counted. Software must wait for STATUS.idle before it sets the enable again,
-also after an AXI reset, which returns RANGE to its reset value. Without this flush, a range change would leave the expected tone at
-an old tone that no factor in the new range matches.
+output stage. Idle falls at the edge at which word 0 of a tone is accepted and
+rises in the cycle after the tone's last word has left the output stage.
+
+While the global enable is low, no new tone starts and ``error_in_ready`` is
+low. The scheduler decides ``factor_in_ready`` two cycles ahead of the edge
+that takes a word, so a word 0 can still be accepted at the edge at which the
+enable falls and at the edge after it. Such a tone runs with its own vector
+and leaves normally.
+
+Once the enable is low, the block is idle and ``factor_in_ready`` is low, the
+block is flushed. Both banks, their bitmaps and masks are cleared, the filling
+and reading sequences return to 0 and the expected tone to ``first``. The
+flush follows idle by one cycle, and idle is low from the acceptance of word 0,
+so a flush never meets a tone between the acceptance of its word 0 and its
+last word on ``factor_out``. For example, with the enable falling at edge n
+and a word 0 accepted at edge n + 1, that tone's word 0 leaves at edge n + 328
+and the flush comes only after its word 97. ``factor_in_ready`` is not raised
+in a flush cycle, so no word 0 is accepted at the edge after a flush either.
+
+The next enable starts from a clean state, with the range that was written
+while the block was disabled. Reports still in the skid buffer at the flush
+are dropped and counted. Software must wait for STATUS.idle before it sets the
+enable again, also after an AXI reset, which returns RANGE to its reset value.
+Without this flush, a range change would leave the expected tone at an old
+tone that no factor in the new range matches.
 
 Floorplan
 ---------
