@@ -89,8 +89,10 @@ Checks
 The bench models the reset path from the specification. The tile registers
 ``rst_n`` once, so its logic is in reset at an edge when the pin was low at the
 edge before. At the top each reset passes two synchroniser flops, so a domain
-is in reset at an edge when its pin was low two edges before. Each output is
-sampled at the rising edge of its own clock.
+is in reset at an edge when its pin was low two edges before. The AXI
+response valids are also gated by the ``axi_rst_n`` pin itself, so they are
+checked at every ``axi_clk`` edge at which the pin is low as well. Each output
+is sampled at the rising edge of its own clock.
 
 ======= ====================== ===================================================
 level   outputs                rule
@@ -104,9 +106,10 @@ top     ``factor_out_valid``,  low at every edge in reset after the first, and
 top     ``s_axi_awready``,     low at every ``axi_clk`` edge in reset, including
         ``s_axi_wready``,      the first, and known from the edge after the first
         ``s_axi_arready``
-top     ``s_axi_bvalid``,      low at every ``axi_clk`` edge in reset after the
-        ``s_axi_rvalid``       first, and known from that edge to the end of the
-                               run
+top     ``s_axi_bvalid``,      low and known at every ``axi_clk`` edge at which
+        ``s_axi_rvalid``       ``axi_rst_n`` is low, including the first, low at
+                               every edge in reset after the first, and known
+                               from that edge to the end of the run
 ======= ====================== ===================================================
 
 A ready is held to the first edge in reset because the specification has a
@@ -160,9 +163,9 @@ Results
 -------
 
 The runs below used Icarus 13.0. The tile RTL is that of commit f73dcbb. The
-top RTL is commit f73dcbb with the later versions of the corner-turn buffer,
-forgetting scaler, tone scheduler and ``ondol_vce`` that were in the tree,
-and ``state.txt`` holds their hashes. The netlist is the routed tile's final
+top RTL of the ``four-state-vce`` and ``four-state-selftest`` rows is commit
+48070d2 with the response valids gated by ``axi_rst_n``, and ``state.txt``
+holds the hashes. The netlist is the routed tile's final
 netlist (SHA-256 beginning f0be4f02), whose synthesis stamp matches the
 current tile RTL.
 
@@ -171,8 +174,8 @@ target                    runs result                                     time
 ========================= ==== ========================================== ======
 ``four-state-tile``       8    all pass                                   1 s
 ``four-state-tile-gates`` 8    all pass                                   2 min
-``four-state-vce``        23   all pass                                   70 s
-``four-state-selftest``   4    every mutant run fails for the expected    9 s
+``four-state-vce``        23   all pass                                   19 s
+``four-state-selftest``   4    every mutant run fails for the expected    3 s
                                reason
 ========================= ==== ========================================== ======
 
@@ -187,7 +190,10 @@ while its data and side lane stay unknown until a tone passes.
 At the top the checked outputs are unknown for 12 or 13 ``clk`` edges and 7
 ``axi_clk`` edges before the first reset takes effect (3 and 2 in
 ``from_zero``), and known at every one of the 405 to 484 ``clk`` edges and
-201 to 240 ``axi_clk`` edges checked in each run. ``factor_out_tone``,
+201 to 240 ``axi_clk`` edges checked in each run. ``s_axi_bvalid`` and
+``s_axi_rvalid`` are low and known at each of the 4 ``axi_clk`` edges with
+``axi_rst_n`` low (8 in ``axi_alone``), including those of ``from_zero``,
+where their flops are still unknown. ``factor_out_tone``,
 ``factor_out_data`` and the read response stay unknown, as they carry no
 value before the first tone or read.
 

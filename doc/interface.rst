@@ -56,9 +56,13 @@ port                       dir   bits  clock     meaning
 ``scan_out``               out   7     scan_clk  chain outputs
 ========================== ===== ===== ========= ================================
 
-Every output is driven from a flop. A ready output is that flop ANDed with the
-inverse of its domain's synchronised reset and nothing else, and no path runs
-from an input port to an output port. ``factor_in`` and ``error_in`` each have
+Every output is driven from a flop, directly or through one AND gate. A ready
+output is its flop ANDed with the inverse of its domain's synchronised reset.
+``s_axi_bvalid`` and ``s_axi_rvalid`` are their flops ANDed with the
+``axi_rst_n`` port, so they are low whenever ``axi_rst_n`` is low, also in the
+cycles before the AXI logic sees its reset. The path from ``axi_rst_n``
+through these two gates is the only one from an input port to an output
+port. ``factor_in`` and ``error_in`` each have
 a two-entry skid buffer behind a registered ready, so a word offered in the
 cycle after ready falls is still taken.
 
@@ -165,6 +169,8 @@ sticky bit set and cleared in one cycle    stays set
 core reset during an AXI transfer          the AXI transfer completes normally, counters and
                                            status read as after reset
 AXI reset during a tone                    the tone finishes, no new tone starts
+AXI reset while a response waits           ``s_axi_bvalid`` or ``s_axi_rvalid`` falls
+                                           with ``axi_rst_n``, and the response is lost
 ========================================== =================================================
 
 Ports of ondol_tile

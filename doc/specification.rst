@@ -511,6 +511,12 @@ ASAP7's scan flops have none.
 
 A ready output is its flop ANDed with the inverse of its domain's synchronised
 reset, so a port stops accepting at the edge at which its logic enters reset.
+The AXI response valids follow the pin instead. The AXI protocol lets ARESETn
+fall at any time and has the slave drive RVALID and BVALID low during reset,
+so ``s_axi_bvalid`` and ``s_axi_rvalid`` are their flops ANDed with the
+``axi_rst_n`` port itself. They fall with the pin, and because the
+synchronised reset clears their flops before it ends, they are still low when
+the pin rises.
 Clock-gate enables are forced on during reset wherever the gated registers
 have a reset, so that a gated delay line is cleared, and every valid and first-word flag has a reset. The tiles' ``rst_n``
 comes from one more register after the core synchroniser, placed at the

@@ -418,9 +418,12 @@ module ondol_vce_tb;
       assert (!(s_axi_wvalid && s_axi_wready)) else fail("AXI write data accepted in reset");
       assert (!(s_axi_arvalid && s_axi_arready)) else fail("AXI read address accepted in reset");
       if (s_axi_awready || s_axi_wready || s_axi_arready) fail("an AXI ready is high in reset");
-      if ((s_axi_bvalid || s_axi_rvalid) && (axi_low >= 4 || axi_since > 0))
+      if ((s_axi_bvalid || s_axi_rvalid) && axi_since > 0)
         fail("an AXI response is valid in reset");
     end
+    if (!axi_rst_n && (s_axi_bvalid || s_axi_rvalid))
+      fail($sformatf("s_axi_bvalid/rvalid %b/%b at an axi_clk edge with axi_rst_n low",
+                     s_axi_bvalid, s_axi_rvalid));
     if (!axi_hold) begin
       if ($isunknown({s_axi_awready, s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid}))
         fail("an AXI ready or valid is X after reset");
@@ -1661,10 +1664,64 @@ module ondol_vce_tb;
     check_counters("late line");
   endtask
 
+  // A write and a read response held by the master when axi_rst_n falls,
+  // offset_ns after an axi_clk edge (less than two clk periods)
+  task automatic held_responses(real offset_ns);
+    bit aw_done = 0, w_done = 0, ar_done = 0;
+    int waited = 0;
+    while (axi_wbusy || axi_rbusy) axi_step();
+    axi_wbusy = 1;
+    axi_rbusy = 1;
+    s_axi_bready = 0;
+    s_axi_rready = 0;
+
+    // write LINES and read FORGET together
+    axi_step();
+    s_axi_awvalid = 1;
+    s_axi_awaddr = LINES;
+    s_axi_wvalid = 1;
+    s_axi_wdata = 32'hFFFF;
+    s_axi_wstrb = 4'hF;
+    s_axi_arvalid = 1;
+    s_axi_araddr = FORGET;
+    while (!(aw_done && w_done && ar_done) && waited < AXI_TIMEOUT) begin
+      aw_done |= s_axi_awvalid && s_axi_awready;
+      w_done |= s_axi_wvalid && s_axi_wready;
+      ar_done |= s_axi_arvalid && s_axi_arready;
+      axi_step();
+      waited++;
+      if (aw_done) s_axi_awvalid = 0;
+      if (w_done) s_axi_wvalid = 0;
+      if (ar_done) s_axi_arvalid = 0;
+    end
+    writes_open++;
+    reads_open++;
+
+    // both responses wait, then the reset falls between two axi_clk edges
+    axi_step(4);
+    if (!s_axi_bvalid || !s_axi_rvalid)
+      fail($sformatf("responses not pending before the AXI reset (bvalid %b, rvalid %b)",
+                     s_axi_bvalid, s_axi_rvalid));
+    @(posedge axi_clk);
+    #(offset_ns < period_ns ? 1.5 * period_ns : 0.5 * period_ns);
+    note($sformatf("axi_rst_n falls %.3f ns after an axi_clk edge with both responses held", offset_ns));
+    axi_reset(4, offset_ns < period_ns ? offset_ns : offset_ns - period_ns, 0);
+    axi_wbusy = 0;
+    axi_rbusy = 0;
+
+    axi_step(2);
+    if (s_axi_bvalid || s_axi_rvalid) fail("a response held across the AXI reset came back after it");
+    read_expect(FORGET, 4, "read after the held responses");
+  endtask
+
   // AXI reset close to a clk edge around a tone start: k is never half reset
   task automatic run_axi_reset_k();
     watchdog = 28000;
     power_up();
+    held_responses(0.005);
+    held_responses(period_ns - 0.005);
+    held_responses(period_ns + 0.005);
+    held_responses(2 * period_ns - 0.005);
     for (int trial = 0; trial < segment_count; trial++) begin
       configure(trial);
       fork

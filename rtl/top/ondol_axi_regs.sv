@@ -6,6 +6,7 @@
 module ondol_axi_regs (
   input  logic        axi_clk,
   input  logic        reset_n,
+  input  logic        reset_port_n,
 
   // Address bits 1:0 and data bits 31:28 are never used
   // verilator lint_off UNUSEDSIGNAL
@@ -59,6 +60,8 @@ module ondol_axi_regs (
   localparam logic [1:0] DECERR = 2'b11;
 
   logic        control_enable;
+  logic        bvalid;
+  logic        rvalid;
 
   logic        awready;
   logic        wready;
@@ -101,8 +104,8 @@ module ondol_axi_regs (
   assign w_take  = s_axi_wvalid & s_axi_wready;
   assign ar_take = s_axi_arvalid & s_axi_arready;
 
-  assign write_now = aw_full & w_full & ~s_axi_bvalid;
-  assign read_now  = ar_full & ~s_axi_rvalid;
+  assign write_now = aw_full & w_full & ~bvalid;
+  assign read_now  = ar_full & ~rvalid;
 
   assign aw_full_next = (aw_full & ~write_now) | aw_take;
   assign w_full_next  = (w_full & ~write_now) | w_take;
@@ -116,8 +119,8 @@ module ondol_axi_regs (
       aw_full      <= 1'b0;
       w_full       <= 1'b0;
       ar_full      <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_rvalid <= 1'b0;
+      bvalid       <= 1'b0;
+      rvalid       <= 1'b0;
     end else begin
       awready <= ~aw_full_next;
       wready  <= ~w_full_next;
@@ -127,14 +130,14 @@ module ondol_axi_regs (
       ar_full <= ar_full_next;
 
       if (write_now)
-        s_axi_bvalid <= 1'b1;
+        bvalid <= 1'b1;
       else if (s_axi_bready)
-        s_axi_bvalid <= 1'b0;
+        bvalid <= 1'b0;
 
       if (read_now)
-        s_axi_rvalid <= 1'b1;
+        rvalid <= 1'b1;
       else if (s_axi_rready)
-        s_axi_rvalid <= 1'b0;
+        rvalid <= 1'b0;
     end
   end
 
@@ -217,6 +220,14 @@ module ondol_axi_regs (
       default:    read_mapped = 1'b0;
     endcase
   end
+
+  // Response valids
+  // AXI lets ARESETn fall at any time and wants both valids low from then on,
+  // so we gate them with the raw reset port rather than the synchronised one.
+  // The flops clear under the synchronised reset, which outlasts the pin by two
+  // edges, so the valids stay low on release.
+  assign s_axi_bvalid = bvalid & reset_port_n;
+  assign s_axi_rvalid = rvalid & reset_port_n;
 
   // Responses
   always_ff @(posedge axi_clk) begin

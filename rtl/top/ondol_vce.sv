@@ -160,6 +160,7 @@ module ondol_vce (
   ondol_axi_regs u_axi_regs (
     .axi_clk       (axi_clk),
     .reset_n       (axi_reset_n),
+    .reset_port_n  (axi_rst_n),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr),

@@ -139,12 +139,15 @@ module ondol_vce_four_state_tb;
   end
 
   // AXI monitor
+  // The response valids are also gated by the pin itself, so they must be low
+  // at every edge at which axi_rst_n is low, even with their flops unknown.
   logic [1:0] axi_pin_low = 2'b0;
   logic       axi_in_reset = 1'b0;
   logic       axi_was_in_reset = 1'b0;
   bit         axi_taken = 1'b0;
   int         axi_checked = 0;
   int         axi_held = 0;
+  int         axi_pin_held = 0;
   int         axi_unknown_before = 0;
 
   always @(posedge axi_clk) begin
@@ -153,6 +156,12 @@ module ondol_vce_four_state_tb;
     if (axi_in_reset && (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0))
       fail($sformatf("s_axi_awready/wready/arready %b/%b/%b in reset",
                      s_axi_awready, s_axi_wready, s_axi_arready));
+
+    if (!axi_rst_n) begin
+      axi_pin_held++;
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail($sformatf("s_axi_bvalid/rvalid %b/%b with axi_rst_n low", s_axi_bvalid, s_axi_rvalid));
+    end
 
     if (axi_in_reset && axi_was_in_reset) begin
       axi_held++;
@@ -293,8 +302,8 @@ module ondol_vce_four_state_tb;
              unknown(s_axi_rresp), unknown(s_axi_rdata), unknown(scan_out));
     $display("outputs unknown before the first reset took effect: %0d clk edges, %0d axi_clk edges",
              core_unknown_before, axi_unknown_before);
-    $display("%0d clk edges checked, %0d with factor_out held in reset; %0d axi_clk edges checked, %0d with the responses held in reset; %0d errors",
-             core_checked, core_held, axi_checked, axi_held, errors);
+    $display("%0d clk edges checked, %0d with factor_out held in reset; %0d axi_clk edges checked, %0d with the responses held in reset, %0d with axi_rst_n low; %0d errors",
+             core_checked, core_held, axi_checked, axi_held, axi_pin_held, errors);
     if (errors == 0) begin
       $display("FOUR-STATE PASS");
       $finish;
