@@ -76,6 +76,13 @@ set_input_delay 0 -clock axi_clk [get_ports axi_rst_n]
 set_max_delay $axi_period -ignore_clock_latency -from [get_ports axi_rst_n]
 set_false_path -hold -from [get_ports axi_rst_n]
 
+# s_axi_bvalid and s_axi_rvalid are their flops ANDed with the axi_rst_n pin,
+# so they fall as the pin falls. The bound above also covers that path: with
+# the AXI output budget it leaves about 850 ps from pin to pin, so the valids
+# are low at the first axi_clk edge after a reset that arrives with the
+# margin of the reset's own input delay. Their rise on release comes only
+# from the flops, which the synchronised reset still holds clear.
+
 # Test ports
 # Scan ports have no functional budget. They get half of their clock's period
 # outside, so that the flow, which reads only this file, also buffers and

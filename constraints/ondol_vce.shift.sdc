@@ -44,3 +44,8 @@ set_input_delay {*}$outside -min $budget $inputs
 set outputs [get_ports -filter "direction == output" {scan_out[*] factor_in_* error_in_* factor_out_* s_axi_*}]
 set_output_delay {*}$outside -max $budget $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# The tester holds axi_rst_n high through a scan test (the scan shift bench
+# ties it high), so the AND of the two AXI valids with that pin never switches
+# in shift mode. It would otherwise meet both half-period budgets at once.
+set_false_path -from [get_ports axi_rst_n] -to [get_ports {s_axi_bvalid s_axi_rvalid}]

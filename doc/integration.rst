@@ -123,9 +123,13 @@ interface             edge     clock       input delay  output delay
 ===================== ======== =========== ============ =====================
 
 Every output is driven from a flop, a ready output through one AND gate with
-its domain's synchronised reset, and no combinational path runs from an input
-to an output. Inputs are specified with a BUFx4 driver and outputs with a
-5 fF load. The resets need no timing from the chip.
+its domain's synchronised reset. ``s_axi_bvalid`` and ``s_axi_rvalid`` pass
+through one AND gate with the ``axi_rst_n`` pin, so they are low whenever the
+pin is low, and that is the only combinational path from an input to an
+output. Inputs are specified with a BUFx4 driver and outputs with a 5 fF load.
+The resets need no timing from the chip. The functional constraints bound the
+path from ``axi_rst_n`` to the two valids to one AXI period less the output
+budget, about 850 ps from pin to pin.
 
 In functional mode ``test_mode`` and ``scan_enable`` are held low by case
 analysis, and the scan inputs are not timed at all. The functional
