@@ -165,10 +165,11 @@ The block latency runs from the edge at which word 0 of a tone is accepted on
 ``factor_out``. It is 327 cycles for every tone, against a limit of 330, and
 the precoder schedules its writes on that figure. Word 0 of a tone accepted at
 edge n is driven on ``factor_out`` from edge n + 326 and taken by the store at
-edge n + 327. The sustained rate is one
-tone every 102 cycles, that is 98 words in consecutive cycles and at least
-four idle cycles. The top testbench measured both figures (run
-vce-signoff-02).
+edge n + 327. The sustained rate is one tone every 102 cycles, that is 98
+words in consecutive cycles and at least four idle cycles, for every range
+that RANGE accepts, as long as the store offers factors and every report of
+batch r + 1 is accepted before batch r's last tone starts. The top testbench
+measured both figures (run vce-signoff-08).
 
 Power
 -----

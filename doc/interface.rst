@@ -62,9 +62,9 @@ output is its flop ANDed with the inverse of its domain's synchronised reset.
 ``axi_rst_n`` port, so they are low whenever ``axi_rst_n`` is low, also in the
 cycles before the AXI logic sees its reset. The path from ``axi_rst_n``
 through these two gates is the only one from an input port to an output
-port. ``factor_in`` and ``error_in`` each have
-a two-entry skid buffer behind a registered ready, so a word offered in the
-cycle after ready falls is still taken.
+port. ``factor_in`` and ``error_in`` each have a two-entry skid buffer behind
+a registered ready, so a word accepted in the cycle after the head stalls still
+has an entry.
 
 Scan chains 0 to 3 run through the tiles, 4 and 5 through the top's core
 flops, and 6 through the AXI domain. In the RTL the chains are not yet
@@ -134,14 +134,17 @@ RANGE
 LINES
   Bit l enables line l. A line that is disabled stops counting toward batch
   completion at once and is bypassed (identity) in every tone that starts
-  afterwards. A line that is enabled joins with the next batch that begins to
-  fill.
+  afterwards. A line that is enabled joins with the first batch whose bank is
+  cleared after the write (a bank is cleared once the last vector of its
+  previous batch is loaded, and at the flush).
 
 STATUS
   ``idle`` is set when no tone is between the factor input and the output
   stage. It falls at the edge at which a word 0 is accepted. It rises in the
   cycle after the last ``factor_out_valid`` word, and after a mismatched tone
-  once its last word has been accepted. A read shows a change one or two
+  once its last word has been accepted. After a broken tone it rises once the
+  tone's slots have left the output stage and its last source word has been
+  accepted. A read shows a change one or two
   ``clk`` cycles later, at the next ``axi_clk`` edge. ``running`` is set while
   the enable is set and the core is out of reset. Bits 2 to 5 are sticky.
   Writing 1 to a sticky bit clears it, and a write of 0 leaves it. A sticky bit

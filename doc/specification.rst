@@ -384,10 +384,11 @@ tag is outside the range or has t - first odd is dropped and counted.
 Reports arrive batch by batch, in any line and tone order inside a batch. The
 gather keeps a filling batch, sequence number f, which starts at 0.
 
-* A report for the position of batch f is written into bank f mod 2. A second
-  report for the same line and tone pair overwrites the first.
-* A report for the position of batch f + 1, where that is a different position,
-  is written into bank (f + 1) mod 2. This lets a fast line run one batch ahead.
+* A report for batch f is written into bank f mod 2. A second report for the
+  same line and tone pair overwrites the first.
+* A report for batch f + 1, where that is a different batch of the range (two
+  or more batches), is written into bank (f + 1) mod 2. This lets a fast line
+  run one batch ahead.
 * Any other report is dropped and counted.
 
 A report belongs to the batch that holds its tone t, so under the split a
@@ -503,7 +504,9 @@ Latency and rate
 
 The block latency runs from the edge at which word 0 of a tone is accepted on
 ``factor_in`` to the edge at which word 0 of the refreshed tone is on
-``factor_out``. It is the same for every tone.
+``factor_out``. It is the same for every tone. Word 0 of a tone accepted at
+edge n is driven on ``factor_out`` from edge n + 326 and taken by the store at
+edge n + 327.
 
 ======================================= ======
 stage                                   cycles
@@ -519,8 +522,10 @@ block latency                           327
 
 The limit is 330 cycles, and the precoder schedules its writes on the figure.
 The sustained rate is one tone every 102 cycles for every range that RANGE
-accepts, as long as the store offers factors and the reports keep one batch
-ahead.
+accepts, as long as the store offers factors and every report of batch r + 1
+is accepted before batch r's last tone starts. A report for a bank that is
+still being read holds ``error_in``, and every report behind it, until the
+bank is released.
 
 The rate holds because every batch fills in time. Batch s can be written once
 the vector of the last tone of batch s - 2 has been loaded, and it must be
@@ -615,8 +620,9 @@ and a word 0 accepted at edge n + 1, that tone's word 0 leaves at edge n + 328
 and the flush comes only after its word 97. ``factor_in_ready`` is not raised
 in a flush cycle, so no word 0 is accepted at the edge after a flush either.
 
-The next enable starts from a clean state, with the range that was written
-while the block was disabled. Reports still in the skid buffer at the flush
+The flush holds until the enable is set, so batches 0 and 1 take their masks
+from LINES as it is at the enable. The next enable starts from a clean state,
+with the range that was written while the block was disabled. Reports still in the skid buffer at the flush
 are dropped and counted. Software must wait for STATUS.idle before it sets the
 enable again, also after an AXI reset, which returns RANGE to its reset value.
 Without this flush, a range change would leave the expected tone at an old
