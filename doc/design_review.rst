@@ -70,8 +70,8 @@ be missed.
    * - R11
      - AXI budgets of 1,040 ps each way leave no time for a path from an input to an output port.
      - medium
-     - Every output is driven from a flop, and factor_in and error_in have skid buffers with a registered ready.
-     - report_checks from all inputs to all outputs on the synthesised top finds no path.
+     - Every output is driven from a flop, and factor_in and error_in have skid buffers with a registered ready. The one exception is T8.
+     - report_checks from all inputs to all outputs on the synthesised top, which finds only the path of T8.
    * - S1
      - A pause of the source inside a tone separates rotation partners by more than the tile's slack, and the rotated value is not ready when its word leaves.
      - high
@@ -85,7 +85,7 @@ be missed.
    * - S3
      - After a range change the expected tone stays at an old tone that no factor of the new range matches, and the block hangs.
      - high
-     - Once the enable is low and the block is idle, both banks and all completion state are flushed and the next enable starts from the first tone.
+     - Once the enable is low, the block is idle and ``factor_in_ready`` is low, both banks and all completion state are flushed, and the flush holds until the enable is set. The next enable starts from the first tone.
      - Top testbench run with a range change after traffic.
    * - S4
      - A line enabled during readout is no longer forced to zero, so its stale samples from an older batch are rotated into R and Q.
@@ -102,3 +102,43 @@ be missed.
      - medium
      - One register at the centre of the array drives every tile's ``rst_n``, so each of the two cycles covers at most half of that distance. The tiles leave reset one cycle later than before, and the minimum length of ``rst_n`` grows from 4 to 5 ``clk`` cycles.
      - Top testbench resets at the new minimum, the four-state run of the top, and the setup slack of the top's routed database.
+   * - T1
+     - A range of 65 tones loses 2,314 cycles a pass. Batch 2 (up to 512 reports, one a cycle at most) can be written only once the last vector of batch 0 is loaded, and must be complete two slots later, after the one tone of batch 1.
+     - medium
+     - Where a range has two or more positions and its last has 32 tones or fewer, the last batch also takes the last 32 tones of the position before it, so every batch has at least 32 tones. Its pairs are addressed with bit 4 inverted.
+     - Top testbench run fill_rate, two passes each of 65 and 133 tones at one tone per 102 cycles.
+   * - T2
+     - In a range of six positions, reports for batch 2 that follow the report completing batch 0 within four cycles are judged against the old filling batch and dropped, and a late duplicate for the completed batch is written into it.
+     - high
+     - For five cycles after a write, a mask change or a bank clear, a report is written at once only if its line and pair bit is clear in the mask of batch f or f + 1. Any other report waits, then is written or dropped. Banks fill at one report a cycle in every range.
+     - Top testbench run fill_rate, the completion window case with DROPS and the dropped duplicate checked.
+   * - T3
+     - With the rule of T1, a bank that is cleared by the core reset or the flush without the presets of the split (pairs 16 to 31 of the shortened batch) never completes, and the block hangs. One cleared with the presets of an old range completes a 64-tone batch after 32 tones.
+     - high
+     - The presets follow the live range at every bank clear, the core reset and the flush included. The flush holds while the block is disabled and idle, so a RANGE write is cleared in before the enable.
+     - Top testbench run fill_rate, a split range after power-up and another after a range change.
+   * - T4
+     - With the rule of T1, filing by position writes the report for tone 40 of the range 0 to 64 into bank 0 at pair 20, whose bit is preset, so the last batch never completes.
+     - high
+     - Reports are filed by batch, and the upper half of position P - 2 belongs to the last batch under the split.
+     - Top testbench run fill_rate (every report of the upper half of position 0 in the 65-tone range).
+   * - T5
+     - A line that runs one batch ahead sends a report for a bank that is still being read. The report holds ``error_in`` until the bank is released, and 240 reports of the filling batch wait behind it, so in a range of 129 tones the next tone starts about 112 cycles late.
+     - medium
+     - None in the design. The specification states the condition of the rate: every report of batch r + 1 is accepted before batch r's last tone starts.
+     - No test. The condition is stated in the specification and the integration notes.
+   * - T6
+     - The wait of T2 changes what is seen at ``error_in``: a second report for a pair, or a report of a line outside the mask, waits up to five cycles, and one that arrives after its batch has completed is dropped.
+     - medium
+     - The interface's table of requests that meet gives the wait and its outcome.
+     - Top testbench run fill_rate, the dropped duplicate.
+   * - T7
+     - In a range of one position, batch f + 1 has the position of f, so filing a report to f + 1 by its clear bit would put samples of two passes into one batch.
+     - low
+     - A report goes to f + 1 only where that is a different batch of the range.
+     - Top testbench runs with one-position ranges (workload, status), bit-exact.
+   * - T8
+     - An AXI reset asserted with a read or write response pending leaves RVALID or BVALID high at the first one to three ``axi_clk`` edges of the reset, and at power-up they keep their initial value, against the AMBA AXI protocol specification (Clock and reset).
+     - medium
+     - ``s_axi_rvalid`` and ``s_axi_bvalid`` are their flops ANDed with the ``axi_rst_n`` pin. The path is bounded by the reset's own max delay in functional mode and cut in shift mode, where the tester holds the pin high.
+     - Top testbench run axi_reset_k with responses pending at four phases of the reset, the AXI monitor at every edge, and the four-state run of the top.
