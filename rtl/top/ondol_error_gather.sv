@@ -1,8 +1,8 @@
 // Error gather: files each report into the corner-turn bank of its batch.
-// Reports wait in the skid buffer as they came, and the one at its head is
-// decoded and filed by comparing its batch position with those of the filling
-// batch f and the batch after it, then written to the macro and the bank's
-// bitmap a cycle later. A bank takes writes only from its release by the
+// Reports are decoded against the range as they enter the skid buffer, and
+// the one at its head is filed by comparing its batch position with those of
+// the filling batch f and the batch after it, then written to the macro and
+// the bank's bitmap a cycle later. A bank takes writes only from its release by the
 // scheduler until its batch is complete, so a report for a bank still being
 // read waits in the skid buffer, and completion is found from the bitmaps
 // through two pipeline stages. While a completion may still be on its way
@@ -49,10 +49,14 @@ module ondol_error_gather (
   logic        held_valid;
   logic        report_ready;
   logic [3:0]  held_line;
-  logic [11:0] held_tone;
   logic [63:0] held_data;
-  logic [5:0]  held_high;
-  logic [5:0]  held_low;
+  logic [5:0]  held_base;
+  logic        held_even;
+  logic        held_fits;
+  logic [5:0]  port_high;
+  logic [5:0]  port_low;
+  logic [5:0]  port_base;
+  logic [4:0]  port_offset;
   logic [5:0]  first_high;
   logic [5:0]  first_low;
   logic [5:0]  last_low;
@@ -131,39 +135,53 @@ module ondol_error_gather (
       missing_pairs[pair] = 6'(2 * pair) > span[5:0];
   end
 
-  // Reports enter the skid buffer undecoded, so the port reaches only flops
+  // Decode at the port. The batch position of tone - first is
+  // tone[11:6] - first[11:6] - (tone[5:0] < first[5:0]), so a report keeps
+  // its base tone[11:6] - (tone[5:0] < first[5:0]), which is matched against
+  // first[11:6] + p for the positions p of f, f + 1 and the split. Those bases
+  // are registers that step with the positions. The six-bit subtractions sit
+  // in the input budget, ahead of the skid buffer's entries, because behind
+  // them they would lengthen the path from the head through the bitmap select
+  // to the filing. The range changes only at a clear, and the flush drops
+  // every report that is still held.
+  assign {port_high, port_low} = error_in_tone;
+  assign below_first = port_low < first_low;
+  assign port_base   = port_high - 6'(below_first);
+  assign port_offset = 5'((port_low - first_low) >> 1);
+
+  // In range means tone - first <= last - first. Only the last position can
+  // hold tones beyond last, and there the low six bits of tone - first must
+  // not pass those of last - first, which is the cyclic interval from
+  // first[5:0] to last[5:0].
+  assign low_wraps = first_low > last_low;
+  assign low_fits  = low_wraps ? !below_first || port_low <= last_low
+                               : !below_first && port_low <= last_low;
+  assign even      = error_in_tone[0] == first_low[0];
+
   ondol_skid_buffer #(
-    .WIDTH (80)
+    .WIDTH (81)
   ) u_skid (
     .clk       (clk),
     .reset_n   (reset_n),
     .accept    (enable),
     .in_valid  (error_in_valid),
     .in_ready  (error_in_ready),
-    .in_data   ({error_in_line, error_in_tone, error_in_data}),
+    .in_data   ({error_in_line, port_base, port_offset, even, low_fits, error_in_data}),
     .out_valid (held_valid),
     .out_ready (report_ready),
-    .out_data  ({held_line, held_tone, held_data})
+    .out_data  ({held_line, held_base, held_offset, held_even, held_fits, held_data})
   );
 
   assign report_ready = filed | report_dropped;
 
-  // Decode of the head. The batch position of tone - first is
-  // tone[11:6] - first[11:6] - (tone[5:0] < first[5:0]), so each position p
-  // is matched against first[11:6] + p and its successor. Those bases are
-  // registers that step with the positions, so no 12-bit carry lies between
-  // the head and the filing.
-  assign {held_high, held_low} = held_tone;
-  assign below_first = held_low < first_low;
-
-  assign at_fill  = below_first ? held_high == fill_base + 6'd1 : held_high == fill_base;
-  assign at_next  = below_first ? held_high == next_base + 6'd1 : held_high == next_base;
-  assign at_split = below_first ? held_high == split_base + 6'd1 : held_high == split_base;
+  // Head
+  assign at_fill  = held_base == fill_base;
+  assign at_next  = held_base == next_base;
+  assign at_split = held_base == split_base;
 
   // Split range. Where the last position has 32 tones or fewer, the last
   // batch also takes the upper half of the position before it.
-  assign held_offset = 5'((held_low - first_low) >> 1);
-  assign upper_half  = held_offset[4];
+  assign upper_half = held_offset[4];
 
   always_comb begin
     if (split && fill_last)
@@ -181,17 +199,8 @@ module ondol_error_gather (
       to_next = !to_fill && at_next;
   end
 
-  // In range means tone - first <= last - first. Only the last position can
-  // hold tones beyond last, and there the low six bits of tone - first must
-  // not pass those of last - first, which is the cyclic interval from
-  // first[5:0] to last[5:0].
-  assign low_wraps = first_low > last_low;
-  assign low_fits  = low_wraps ? !below_first || held_low <= last_low
-                               : !below_first && held_low <= last_low;
-  assign even      = held_tone[0] == first_low[0];
-
-  assign fill_usable = even && (!fill_last || !at_fill || low_fits);
-  assign next_usable = even && (!next_last || !at_next || low_fits);
+  assign fill_usable = held_even && (!fill_last || !at_fill || held_fits);
+  assign next_usable = held_even && (!next_last || !at_next || held_fits);
 
   assign usable      = to_fill ? fill_usable : to_next & next_usable;
   assign target_bank = to_fill ? fill_bank : ~fill_bank;
