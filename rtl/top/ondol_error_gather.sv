@@ -1,8 +1,8 @@
 // Error gather: files each report into the corner-turn bank of its batch.
-// Reports are decoded against the range as they enter the skid buffer, and
-// the one at its head is filed by comparing its batch position with those of
-// the filling batch f and the batch after it, then written to the macro and
-// the bank's bitmap a cycle later. A bank takes writes only from its release by the
+// Reports wait in the skid buffer as they came, and the one at its head is
+// decoded and filed by comparing its batch position with those of the filling
+// batch f and the batch after it, then written to the macro and the bank's
+// bitmap a cycle later. A bank takes writes only from its release by the
 // scheduler until its batch is complete, so a report for a bank still being
 // read waits in the skid buffer, and completion is found from the bitmaps
 // through two pipeline stages. While a completion may still be on its way
@@ -49,14 +49,10 @@ module ondol_error_gather (
   logic        held_valid;
   logic        report_ready;
   logic [3:0]  held_line;
+  logic [11:0] held_tone;
   logic [63:0] held_data;
-  logic [5:0]  held_base;
-  logic        held_even;
-  logic        held_fits;
-  logic [5:0]  port_high;
-  logic [5:0]  port_low;
-  logic [5:0]  port_base;
-  logic [4:0]  port_offset;
+  logic [5:0]  held_high;
+  logic [5:0]  held_low;
   logic [5:0]  first_high;
   logic [5:0]  first_low;
   logic [5:0]  last_low;
@@ -70,6 +66,8 @@ module ondol_error_gather (
   logic        next_usable;
   logic [4:0]  held_offset;
   logic [4:0]  held_pair;
+  logic [4:0]  held_slot;
+  logic [4:0]  write_slot;
   logic        upper_half;
   logic        at_fill;
   logic        at_next;
@@ -135,53 +133,39 @@ module ondol_error_gather (
       missing_pairs[pair] = 6'(2 * pair) > span[5:0];
   end
 
-  // Decode at the port. The batch position of tone - first is
-  // tone[11:6] - first[11:6] - (tone[5:0] < first[5:0]), so a report keeps
-  // its base tone[11:6] - (tone[5:0] < first[5:0]), which is matched against
-  // first[11:6] + p for the positions p of f, f + 1 and the split. Those bases
-  // are registers that step with the positions. The six-bit subtractions sit
-  // in the input budget, ahead of the skid buffer's entries, because behind
-  // them they would lengthen the path from the head through the bitmap select
-  // to the filing. The range changes only at a clear, and the flush drops
-  // every report that is still held.
-  assign {port_high, port_low} = error_in_tone;
-  assign below_first = port_low < first_low;
-  assign port_base   = port_high - 6'(below_first);
-  assign port_offset = 5'((port_low - first_low) >> 1);
-
-  // In range means tone - first <= last - first. Only the last position can
-  // hold tones beyond last, and there the low six bits of tone - first must
-  // not pass those of last - first, which is the cyclic interval from
-  // first[5:0] to last[5:0].
-  assign low_wraps = first_low > last_low;
-  assign low_fits  = low_wraps ? !below_first || port_low <= last_low
-                               : !below_first && port_low <= last_low;
-  assign even      = error_in_tone[0] == first_low[0];
-
+  // Reports enter the skid buffer undecoded, so the port reaches only flops
   ondol_skid_buffer #(
-    .WIDTH (81)
+    .WIDTH (80)
   ) u_skid (
     .clk       (clk),
     .reset_n   (reset_n),
     .accept    (enable),
     .in_valid  (error_in_valid),
     .in_ready  (error_in_ready),
-    .in_data   ({error_in_line, port_base, port_offset, even, low_fits, error_in_data}),
+    .in_data   ({error_in_line, error_in_tone, error_in_data}),
     .out_valid (held_valid),
     .out_ready (report_ready),
-    .out_data  ({held_line, held_base, held_offset, held_even, held_fits, held_data})
+    .out_data  ({held_line, held_tone, held_data})
   );
 
   assign report_ready = filed | report_dropped;
 
-  // Head
-  assign at_fill  = held_base == fill_base;
-  assign at_next  = held_base == next_base;
-  assign at_split = held_base == split_base;
+  // Decode of the head. The batch position of tone - first is
+  // tone[11:6] - first[11:6] - (tone[5:0] < first[5:0]), so each position p
+  // is matched against first[11:6] + p and its successor. Those bases are
+  // registers that step with the positions, so no 12-bit carry lies between
+  // the head and the filing.
+  assign {held_high, held_low} = held_tone;
+  assign below_first = held_low < first_low;
+
+  assign at_fill  = below_first ? held_high == fill_base + 6'd1 : held_high == fill_base;
+  assign at_next  = below_first ? held_high == next_base + 6'd1 : held_high == next_base;
+  assign at_split = below_first ? held_high == split_base + 6'd1 : held_high == split_base;
 
   // Split range. Where the last position has 32 tones or fewer, the last
   // batch also takes the upper half of the position before it.
-  assign upper_half = held_offset[4];
+  assign held_offset = 5'((held_low - first_low) >> 1);
+  assign upper_half  = held_offset[4];
 
   always_comb begin
     if (split && fill_last)
@@ -199,8 +183,17 @@ module ondol_error_gather (
       to_next = !to_fill && at_next;
   end
 
-  assign fill_usable = held_even && (!fill_last || !at_fill || held_fits);
-  assign next_usable = held_even && (!next_last || !at_next || held_fits);
+  // In range means tone - first <= last - first. Only the last position can
+  // hold tones beyond last, and there the low six bits of tone - first must
+  // not pass those of last - first, which is the cyclic interval from
+  // first[5:0] to last[5:0].
+  assign low_wraps = first_low > last_low;
+  assign low_fits  = low_wraps ? !below_first || held_low <= last_low
+                               : !below_first && held_low <= last_low;
+  assign even      = held_tone[0] == first_low[0];
+
+  assign fill_usable = even && (!fill_last || !at_fill || low_fits);
+  assign next_usable = even && (!next_last || !at_next || low_fits);
 
   assign usable      = to_fill ? fill_usable : to_next & next_usable;
   assign target_bank = to_fill ? fill_bank : ~fill_bank;
@@ -224,8 +217,11 @@ module ondol_error_gather (
 
   // A head for f or f + 1 whose line has not yet reported its pair in that
   // bank keeps the batch incomplete, so its decode holds while settling. The
-  // bit select reaches only the filing decision, never the write data.
-  assign pending = write_enable && write_bank == target_bank && write_line == held_line && write_pair == held_pair;
+  // bitmaps are kept by the tone's own bits [5:1] (the slot), a fixed
+  // rotation of the pair index within the range, so the bit select needs no
+  // subtraction from the head and reaches only the filing decision.
+  assign held_slot = held_low[5:1];
+  assign pending = write_enable && write_bank == target_bank && write_line == held_line && write_slot == held_slot;
   assign fresh = mask[target_bank][held_line] & line_enables[held_line] & ~reported_bit[target_bank] & ~pending;
 
   // Filing. A range of one batch has no next position, so f takes everything.
@@ -250,6 +246,7 @@ module ondol_error_gather (
     write_bank <= target_bank;
     write_line <= held_line;
     write_pair <= held_pair;
+    write_slot <= held_slot;
     write_data <= held_data;
   end
 
@@ -325,7 +322,7 @@ module ondol_error_gather (
 
     always_comb begin
       if (split && bank_last[bank])
-        preset = {missing_pairs[15:0], 16'b0};
+        preset = {16'b0, missing_pairs[15:0]};
       else if (split && bank_penult[bank])
         preset = {16'hFFFF, 16'b0};
       else if (bank_last[bank])
@@ -334,14 +331,16 @@ module ondol_error_gather (
         preset = 32'b0;
     end
 
-    // Both halves are selected from the head's flops alone, and the decode
-    // picks between them last
-    logic lower_bit;
-    logic upper_bit;
+    // Presets by slot. The preset above is by pair offset from first, and
+    // the slot is that offset plus first[5:1], so both are one to one.
+    logic [31:0] preset_slots;
 
-    assign lower_bit = bitmap[{held_line, 1'b0, held_offset[3:0]}];
-    assign upper_bit = bitmap[{held_line, 1'b1, held_offset[3:0]}];
-    assign reported_bit[bank] = held_pair[4] ? upper_bit : lower_bit;
+    always_comb begin
+      for (int slot = 0; slot < 32; slot++)
+        preset_slots[slot] = preset[5'(slot) - first_low[5:1]];
+    end
+
+    assign reported_bit[bank] = bitmap[{held_line, held_slot}];
 
     for (genvar line = 0; line < 16; line++) begin : gen_line
       logic [31:0] reported;
@@ -351,11 +350,11 @@ module ondol_error_gather (
 
       always_ff @(posedge clk) begin
         if (bank_clear[bank]) begin
-          reported <= preset;
+          reported <= preset_slots;
           done     <= 1'b0;
         end else begin
           if (write_enable && write_bank == 1'(bank) && write_line == 4'(line))
-            reported[write_pair] <= 1'b1;
+            reported[write_slot] <= 1'b1;
           done <= &reported;
         end
       end
