@@ -66,8 +66,6 @@ module ondol_error_gather (
   logic        next_usable;
   logic [4:0]  held_offset;
   logic [4:0]  held_pair;
-  logic [4:0]  held_slot;
-  logic [4:0]  write_slot;
   logic        upper_half;
   logic        at_fill;
   logic        at_next;
@@ -87,7 +85,6 @@ module ondol_error_gather (
   logic        target_bank;
   logic        target_last;
   logic        fresh;
-  logic        pending;
   logic        filed;
   logic        line_leaving;
   logic        settling;
@@ -99,7 +96,7 @@ module ondol_error_gather (
   logic [1:0]        bank_last;
   logic [1:0]        bank_penult;
   logic [1:0][15:0]  mask;
-  logic [1:0]        reported_bit;
+  logic [1:0][15:0]  line_full;
   logic [1:0][15:0]  line_done;
   logic [1:0]        bank_done;
 
@@ -215,14 +212,11 @@ module ondol_error_gather (
       recent <= {recent[3:0], filed | line_leaving | release_bank | clear};
   end
 
-  // A head for f or f + 1 whose line has not yet reported its pair in that
-  // bank keeps the batch incomplete, so its decode holds while settling. The
-  // bitmaps are kept by the tone's own bits [5:1] (the slot), a fixed
-  // rotation of the pair index within the range, so the bit select needs no
-  // subtraction from the head and reaches only the filing decision.
-  assign held_slot = held_low[5:1];
-  assign pending = write_enable && write_bank == target_bank && write_line == held_line && write_slot == held_slot;
-  assign fresh = mask[target_bank][held_line] & line_enables[held_line] & ~reported_bit[target_bank] & ~pending;
+  // A head for f or f + 1 whose line is in that bank's mask and still lacks
+  // a pair there keeps the batch incomplete, so its decode holds while
+  // settling, and a second report for a pair is then an overwrite. Each
+  // line's flag is formed from flops, so the head selects one bit a bank.
+  assign fresh = mask[target_bank][held_line] & line_enables[held_line] & ~line_full[target_bank][held_line];
 
   // Filing. A range of one batch has no next position, so f takes everything.
   // Any other head waits until nothing is settling before it is filed or dropped.
@@ -246,7 +240,6 @@ module ondol_error_gather (
     write_bank <= target_bank;
     write_line <= held_line;
     write_pair <= held_pair;
-    write_slot <= held_slot;
     write_data <= held_data;
   end
 
@@ -318,11 +311,10 @@ module ondol_error_gather (
     // leave the mask while the bank is open, so a stale stage never completes
     // a batch early.
     logic [31:0]  preset;
-    logic [511:0] bitmap;
 
     always_comb begin
       if (split && bank_last[bank])
-        preset = {16'b0, missing_pairs[15:0]};
+        preset = {missing_pairs[15:0], 16'b0};
       else if (split && bank_penult[bank])
         preset = {16'hFFFF, 16'b0};
       else if (bank_last[bank])
@@ -331,30 +323,22 @@ module ondol_error_gather (
         preset = 32'b0;
     end
 
-    // Presets by slot. The preset above is by pair offset from first, and
-    // the slot is that offset plus first[5:1], so both are one to one.
-    logic [31:0] preset_slots;
-
-    always_comb begin
-      for (int slot = 0; slot < 32; slot++)
-        preset_slots[slot] = preset[5'(slot) - first_low[5:1]];
-    end
-
-    assign reported_bit[bank] = bitmap[{held_line, held_slot}];
-
     for (genvar line = 0; line < 16; line++) begin : gen_line
       logic [31:0] reported;
+      logic [31:0] writing;
       logic        done;
 
-      assign bitmap[32 * line +: 32] = reported;
+      // Full with the write in the write register
+      assign writing = write_enable && write_bank == 1'(bank) && write_line == 4'(line) ? 32'(1) << write_pair : 32'b0;
+      assign line_full[bank][line] = &(reported | writing);
 
       always_ff @(posedge clk) begin
         if (bank_clear[bank]) begin
-          reported <= preset_slots;
+          reported <= preset;
           done     <= 1'b0;
         end else begin
           if (write_enable && write_bank == 1'(bank) && write_line == 4'(line))
-            reported[write_slot] <= 1'b1;
+            reported[write_pair] <= 1'b1;
           done <= &reported;
         end
       end
