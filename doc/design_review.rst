@@ -110,7 +110,7 @@ be missed.
    * - T2
      - In a range of six positions, reports for batch 2 that follow the report completing batch 0 within four cycles are judged against the old filling batch and dropped, and a late duplicate for the completed batch is written into it.
      - high
-     - For five cycles after a write, a mask change or a bank clear, a report is written at once only if its line and pair bit is clear in the mask of batch f or f + 1. Any other report waits, then is written or dropped. Banks fill at one report a cycle in every range.
+     - For five cycles after a write, a mask change or a bank clear, a report is written at once only if its line is in the mask of batch f or f + 1 and still lacks a pair of that batch. Any other report waits, then is written or dropped. Banks fill at one report a cycle in every range.
      - Top testbench run fill_rate, the completion window case with DROPS and the dropped duplicate checked.
    * - T3
      - With the rule of T1, a bank that is cleared by the core reset or the flush without the presets of the split (pairs 16 to 31 of the shortened batch) never completes, and the block hangs. One cleared with the presets of an old range completes a 64-tone batch after 32 tones.
@@ -128,7 +128,7 @@ be missed.
      - None in the design. The specification states the condition of the rate: every report of batch r + 1 is accepted before batch r's last tone starts.
      - No test. The condition is stated in the specification and the integration notes.
    * - T6
-     - The wait of T2 changes what is seen at ``error_in``: a second report for a pair, or a report of a line outside the mask, waits up to five cycles, and one that arrives after its batch has completed is dropped.
+     - The wait of T2 changes what is seen at ``error_in``: a report of a line that has reported every pair, or of a line outside the mask, waits up to five cycles, and one that arrives after its batch has completed is dropped.
      - medium
      - The interface's table of requests that meet gives the wait and its outcome.
      - Top testbench run fill_rate, the dropped duplicate.

@@ -170,8 +170,9 @@ report for the filling or the next batch   written; the next batch only once its
 report for any other batch, outside the    dropped, DROPS counts it, STATUS bit 4 is set
 range, or with t - first odd
 report in the five cycles after a write,   waits with ready low until they have passed,
-a line leaving a mask or a bank clear      unless it is a new pair of an enabled line in
-                                           the mask of the filling or the next batch
+a line leaving a mask or a bank clear      unless its line is enabled, in the mask of the
+                                           filling or the next batch, and still lacks a
+                                           pair of that batch
 factor tone that matches no error vector   consumed and dropped, MISMATCHES counts it,
 (tone number not the expected one)         STATUS bit 3 is set, the expected tone stays
 RANGE write while enabled or busy          SLVERR, nothing changes

@@ -413,10 +413,12 @@ the bank-done registers, and f steps on the edge after that. Where batch f + 1
 is complete already, it steps again on the next edge. So for five cycles after
 a write, a line leaving a mask or a bank clear, the gather's view of f can be
 stale. During those cycles a report is written at once only if it is for f or
-f + 1, its line is enabled and in that bank's mask, and its line and pair bit
-is clear in that bank's bitmap and not in the write register. Such a batch
-cannot be complete, so the decode holds. Any other report (a second report for
-a pair, a line outside the mask, or one that would be dropped) waits with
+f + 1, its line is enabled and in that bank's mask, and that line still lacks
+a pair of the batch in the bitmap, counting the write in the write register.
+Such a batch cannot be complete, so the decode holds, and a second report for
+a pair of such a line overwrites the first as usual. Any other report (one of
+a line that has reported every pair, a line outside the mask, or one that
+would be dropped) waits with
 ``error_in_ready`` low until the five cycles have passed, and is then written
 or dropped by the rules above. The banks therefore fill at one report a cycle
 in every range, and no report is written or dropped against a completion that
