@@ -31,8 +31,14 @@ of the netlist are kit scan flops, whose table models start at X like the RTL.
 Icarus 13 can't elaborate the counter loop of ``ondol_status``, which indexes
 a part-select of a packed array on the left of a nonblocking assignment. The
 targets therefore simulate a copy of ``rtl/`` in which that one loop is
-unrolled, which changes nothing else. Once the loop is written in a form that
-Icarus accepts, the copy is identical to the RTL.
+unrolled, which changes nothing else. It can't elaborate either a variable index into
+both dimensions of a packed two-dimensional array on the right of an
+assignment, as the error gather's ``fresh`` flag reads ``mask`` and
+``line_full``. In the copy, that one line reads flattened copies of the two
+arrays at the joined index (bank, line). A bit-select with an unknown index
+reads X in either form, so this changes nothing in four states either. Once
+the loop and the line are written in forms that Icarus accepts, the copy is
+identical to the RTL.
 
 Stimulus
 --------

@@ -23,6 +23,25 @@ UNROLL = [
     ("rtl/top/ondol_status.sv", "counter"),
 ]
 
+# Icarus 13 can't elaborate a variable index into both dimensions of a packed
+# two-dimensional array on the right of an assignment ("Array index
+# expressions must be constant here"). In the copy, such a select reads a
+# flattened copy of the array at the joined index instead. A bit-select with
+# an unknown index reads X in either form, so the four-state behaviour is the
+# same. The text must occur exactly once, and a rewrite whose text is gone is
+# skipped.
+REWRITE = [
+    (
+        "rtl/top/ondol_error_gather.sv",
+        "  assign fresh = mask[target_bank][held_line] & line_enables[held_line] & ~line_full[target_bank][held_line];\n",
+        "  wire [31:0] mask_flat = mask;\n"
+        "  wire [31:0] line_full_flat = line_full;\n"
+        "  assign fresh = mask_flat[{target_bank, held_line}] & line_enables[held_line]\n"
+        "    & ~line_full_flat[{target_bank, held_line}];\n",
+        "the fresh flag's selects of mask and line_full",
+    ),
+]
+
 # Each mutant takes out one part of the reset fix. The text must occur exactly
 # once, so an edit elsewhere in the RTL can't leave the self-test without a
 # mutant.
@@ -70,6 +89,18 @@ def copy_rtl(out, mutant):
             print(f"{path}: loop over {index} unrolled for Icarus")
         else:
             print(f"{path}: no loop over {index} left to unroll")
+
+    for path, old, new, meaning in REWRITE:
+        target = out / path
+        text = target.read_text()
+        count = text.count(old)
+        if count == 1:
+            target.write_text(f"// Copy for Icarus, {meaning} rewritten by scripts/four_state.py\n" + text.replace(old, new))
+            print(f"{path}: {meaning} rewritten for Icarus")
+        elif count == 0:
+            print(f"{path}: no text of the rewrite of {meaning} left")
+        else:
+            fail(f"rewrite of {meaning}: its text occurs {count} times in {path}")
 
     if mutant:
         path, old, new, meaning = MUTANTS[mutant]

@@ -1,7 +1,7 @@
 # Final database, DEF, netlist and parasitics of the routed top, after its ECO,
-# the flavour swaps and the output ports' hold swaps
+# the flavour swaps, the output ports' hold swaps and the supply ties
 source [file join [file dirname [info script]] setup.tcl]
-read_db $build_dir/port_hold.odb
+read_db $build_dir/ties.odb
 
 # A Verilog netlist can't hold a cell and a net of one name. The ECO stage
 # renamed the clock tree stage's buffers that were named after their nets.

@@ -173,11 +173,20 @@ $(VCE)/port_hold.odb: $(VCE)/fix2.odb $(VCE)/port_hold.sha
 	$(TIME) $(VCE_OPENROAD) flow/vce/port_hold.tcl > $(VCE)/port_hold.log 2>&1 || { tail -n 30 $(VCE)/port_hold.log; false; }
 	@grep '^port_hold' $(VCE)/port_hold.log
 
+# Supply ties along the west strip's row ends, and the output ports' hold
+# swaps that need new wires, with only the nets that they touch routed again
+$(VCE)/ties.sha: FORCE $(VCE_TILE)
+	$(call content_stamp,$(VCE_SETUP) flow/vce/ties.tcl flow/vce/eco_procs.tcl constraints/ondol_vce.shift.sdc)
+
+$(VCE)/ties.odb: $(VCE)/port_hold.odb $(VCE)/ties.sha
+	$(TIME) openroad -no_init -threads $(VCE_ECO_ROUTE_THREADS) -exit flow/vce/ties.tcl > $(VCE)/ties.log 2>&1 || { tail -n 30 $(VCE)/ties.log; false; }
+	@grep '^ties: ' $(VCE)/ties.log | tail -n 4
+
 # Final database, DEF, netlist and parasitics
 $(VCE)/final.sha: FORCE $(VCE_TILE)
 	$(call content_stamp,$(VCE_SETUP) flow/vce/final.tcl)
 
-$(VCE)/6_final.odb $(VCE)/6_final.def $(VCE)/6_final.v $(VCE)/6_final.spef &: $(VCE)/port_hold.odb $(VCE)/final.sha
+$(VCE)/6_final.odb $(VCE)/6_final.def $(VCE)/6_final.v $(VCE)/6_final.spef &: $(VCE)/ties.odb $(VCE)/final.sha
 	$(TIME) $(VCE_OPENROAD) flow/vce/final.tcl > $(VCE)/final.log 2>&1 || { tail -n 30 $(VCE)/final.log; false; }
 	@tail -n 1 $(VCE)/final.log
 
@@ -230,13 +239,14 @@ $(VCE)/scan_check_final.txt: $(VCE)/6_final.odb flow/vce/scan_check.tcl $(VCE_SE
 $(VCE)/vce_routed.png: $(VCE)/6_final.odb flow/vce/image.py
 	openroad -python -no_splash -exit flow/vce/image.py $(VCE)/6_final.odb $@
 
-.PHONY: vce-cts vce-route vce-eco vce-swap vce-fix vce-port-hold vce-final
+.PHONY: vce-cts vce-route vce-eco vce-swap vce-fix vce-port-hold vce-ties vce-final
 vce-cts: $(VCE)/cts.odb
 vce-route: $(VCE)/route.odb
 vce-eco: $(VCE)/eco.odb
 vce-swap: $(VCE)/swap.odb
 vce-fix: $(VCE)/fix2.odb
 vce-port-hold: $(VCE)/port_hold.odb
+vce-ties: $(VCE)/ties.odb
 vce-final: $(VCE)/6_final.gds $(VCE)/gds_check.txt $(VCE)/final_func.txt $(VCE)/final_shift.txt \
   $(VCE)/vt_final.txt $(VCE)/check_final.txt $(VCE)/scan_check_final.txt $(VCE)/vce_routed.png
 
