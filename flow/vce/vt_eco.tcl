@@ -57,6 +57,29 @@ read_design $start_dir/6_final.odb $start_dir/6_final.spef $repo_dir/constraints
 # carries the derate; the reports below and the sign-off read the SDC alone.
 set_timing_derate -late -cell_delay 1.11 [get_lib_cells */ondol_tile]
 
+# Output ports. Their budgets count from a reference register near the
+# registers' mean clock arrival. Flat timing, whose registers include the
+# tiles', took a tile register 33.1 ps earlier at SS than this session's on
+# the top of vce-ties-01, and after an ECO without this rule scan_out[2] read
+# -3.4 ps flat at SS (vce-vt-04), +50.5 ps in the sign-off's view. So the
+# top's cells on the worst setup path to each output port with less than
+# port_room ps at SS in this session, derate included, keep their flavour.
+set port_room 40.0
+set kept {}
+foreach port [get_ports -filter "direction == output" *] {
+  set path [lindex [find_timing_paths -path_delay max -scenes SS -to $port] 0]
+  if {$path eq "" || [get_property $path slack] >= $port_room} continue
+  foreach point [get_property $path points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL"} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || [$inst isDoNotTouch]} continue
+    $inst setDoNotTouch 1
+    lappend kept [$inst getName]
+  }
+}
+puts "vt_eco: [llength $kept] cells on output ports' paths under +$port_room ps at SS keep their flavour"
+
 # Limits
 # No new violation: setup at SS keeps its start slack up to 10 ps, hold at FF
 # up to 6 ps. A negative start would leave no batch that could pass.
