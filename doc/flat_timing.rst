@@ -124,26 +124,35 @@ summary row and the verdict, for example::
 Results on the top of the present RTL
 -------------------------------------
 
-On the final database of vce-eco-04 (the top of the RTL with the five
-top-level mends, after its fix stage and port hold stage), ``make
-flat-timing`` passes three sessions and fails one:
+On the final database of vce-ties-01 (the top of the RTL with the five
+top-level mends, after its fix stage, port hold stage and ties stage),
+``make flat-timing`` passes all four sessions (vce-signoff-09):
 
 ======== ========= ========= ======== ======= =======
 session  setup WNS hold WNS  time     peak    verdict
          (ps)      (ps)      (s)      (GB)
 ======== ========= ========= ======== ======= =======
-SS func  +6.9      +22.4     339      14.4    PASS
-SS shift +1,366.2  +33.1     308      14.5    PASS
-FF func  +190.5    +3.5      352      14.4    PASS
-FF shift +2,607.3  -1.2      325      14.4    FAIL
+SS func  +7.2      +20.9     424      14.3    PASS
+SS shift +1,367.5  +33.1     369      14.5    PASS
+FF func  +191.3    +3.5      415      14.4    PASS
+FF shift +2,607.0  +2.8      311      14.4    PASS
 ======== ========= ========= ======== ======= =======
 
-The miss is the hold of ``s_axi_rdata[0]`` in shift mode at FF. Flat, the
-port budget counts from a register inside tile 0 whose clock arrives at
-411.4 ps, 2.8 ps later than the top register (408.6 ps) that the port hold
-stage took as the reference, which read +1.5 ps there. The AXI register
-launches at 347.3 ps. The port hold stage could not swap that port's output
-buffer, because the slower twin's pin would not land on the routed via.
+On the layout before the ties stage (vce-eco-04) the FF shift session had
+failed with hold -1.2 ps at ``s_axi_rdata[0]``: flat, the port budget
+counts from a register inside tile 0 whose clock arrives 2.8 ps later than
+the top register that the port hold stage and the sign-off took as the
+reference. The ties stage swapped that port's output buffer, which the port
+hold stage could not swap in place.
+
+The port budgets' reference register differs in the same way at SS: flat
+timing took a register of tile 14 whose clock arrives at 772.1 ps, where a
+session of the top on the tiles' views takes a top register at 805.2 ps. On
+the leakage ECOs' hierarchy of the ties layout this left ``scan_out[2]`` at
+-3.4 ps flat at SS once the top's leakage ECO had swapped its output buffer,
+while the sign-off's view read +50.5 ps there. The top's leakage ECO now
+keeps the flavour of the cells on output ports' paths with under 40 ps at SS
+(vce-vt-04).
 
 Development switches
 --------------------

@@ -169,29 +169,22 @@ Results
 -------
 
 The runs below used Icarus 13.0. The tile RTL is that of commit f73dcbb. The
-top RTL of the ``four-state-vce`` and ``four-state-selftest`` rows is commit
-48070d2 with the response valids gated by ``axi_rst_n``, and ``state.txt``
-holds the hashes. The netlist is the routed tile's final
-netlist (SHA-256 beginning f0be4f02), whose synthesis stamp matches the
-current tile RTL.
+top RTL of the ``four-state-vce`` row is commit 04123d4, the present RTL,
+simulated from the copy with the gather's line rewritten as above (scripts
+at b63df2e), and that of the ``four-state-selftest`` row is 48070d2 with the
+response valids gated by ``axi_rst_n``. ``state.txt`` holds the hashes. The
+netlist is the routed tile's final netlist (SHA-256 beginning f0be4f02),
+whose synthesis stamp matches the current tile RTL.
 
 ========================= ==== ========================================== ======
 target                    runs result                                     time
 ========================= ==== ========================================== ======
 ``four-state-tile``       8    all pass                                   1 s
 ``four-state-tile-gates`` 8    all pass                                   2 min
-``four-state-vce``        23   all pass                                   19 s
+``four-state-vce``        23   all pass                                   18 s
 ``four-state-selftest``   4    every mutant run fails for the expected    3 s
                                reason
 ========================= ==== ========================================== ======
-
-On the present top RTL (04123d4 and later) ``four-state-vce`` fails before it
-runs: Icarus 13.0 stops in elaboration at the error gather's ``fresh`` flag,
-``mask[target_bank][held_line] & line_enables[held_line] &
-~line_full[target_bank][held_line]``, with "Array index expressions must be
-constant here" for ``target_bank``. So the top's outputs after reset are not
-checked in four states on that RTL. The table's ``four-state-vce`` row is of
-the RTL before that line.
 
 At the tile the flags are unknown for the 5 edges before the reset takes
 effect (2 in ``from_zero``), are held low for 3 edges in reset, and stay known
@@ -223,9 +216,10 @@ The self-test log shows the failures it looks for::
 Open points
 -----------
 
-In three ``together_minimum`` runs (1 ps, 472 ps and 943 ps) the base
-assertion at the end of ``ondol_error_gather`` fires once, one cycle after the
-core leaves reset, while the AXI registers are still in theirs. The gather
+On the RTL of 48070d2, in three ``together_minimum`` runs (1 ps, 472 ps and
+943 ps), the base assertion at the end of ``ondol_error_gather`` fired once,
+one cycle after the core leaves reset, while the AXI registers are still in
+theirs. On the present RTL no run prints it. The gather
 has loaded the tone range from those registers while they were X, and the
 flush reloads it two cycles later. The assertion compares fill and next bases
 that depend on the unknown range, and Icarus treats an unknown condition as a

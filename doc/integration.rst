@@ -3,20 +3,19 @@ Ondol-VCE integration
 
 Ondol-VCE is delivered as one hard macro, ``ondol_vce``, with sixteen copies of
 the hardened tile ``ondol_tile`` and six SRAM macros inside it. The die is
-554.256 x 514.620 um with its origin at the lower left corner, and the tile is
-116.208 x 115.56 um (runs vce-route-03 and tile-route-02). Each measured
+554.688 x 514.620 um with its origin at the lower left corner, and the tile is
+116.208 x 115.56 um (runs vce-signoff-09 and tile-route-02). Each measured
 figure below names the run that made it.
 
 The tile is signed off: the sign-off command's full run ends in SIGNOFF PASS
-on it (tile-signoff-02) and on its leakage ECO (tile-vt-02). The top's
-signed-off layout (vce-signoff-07, and vce-vt-03 for its leakage ECO) is of
-the RTL at 48070d2. The present RTL mends five top-level defects in the error
-gather, the tone scheduler and the AXI register block, and its layout is not
-signed off yet: the sign-off run on its top (vce-signoff-08) fails the
-static drop on VDD (1.511% against 1.5%). The figures from layouts below
-are those of 48070d2's. The present layout's die is 554.688 um wide, 0.432
-um wider, on the same grid and constraints; its pin positions have not been
-compared with the table.
+on it (tile-signoff-02) and on its leakage ECO (tile-vt-02). The top is
+signed off on the present RTL, which mends five top-level defects in the
+error gather, the tone scheduler and the AXI register block since 48070d2:
+the full run on its final database ends in SIGNOFF PASS (vce-signoff-09),
+and its leakage ECO's run ends in SIGNOFF PASS as well (vce-vt-04). The present layout's die is 0.432 um wider than that of
+vce-route-03, on the same grid and constraints. The pin
+positions below are of vce-route-03's layout; those of the present layout
+have not been compared with the table.
 
 Pins
 ----
@@ -202,14 +201,17 @@ M7    vertical    0.544      0.544        10.8       straps, with via stacks to
 M8 and M9 run at half their earlier pitch of 21.6 um, which doubles the vias
 above the SRAMs and the number of supply pins. Below M7 the grid is the
 macro's own. The tiles route on M1 to M6 and have their supply pins on M6,
-and M5 and M6 straps over each SRAM carry its M4 supply pins up to M7.
+and M5 and M6 straps over each SRAM carry its M4 supply pins up to M7. One
+M3 VDD strap, one track wide at x 36.468 to 36.486 um, runs along the west
+strip's row ends and is tied to every VDD rail there; it lies inside the
+macro and changes nothing at its boundary.
 
 The static drop limit is 2% a rail, shared as 0.5% inside a tile and 1.5% in
 the top. The analysis feeds the grid through every M9 pin, so the chip must
 connect all of them, and its drop up to the pins comes out of the chip's own
 budget. It assumes 6 mW for each 256x64 SRAM and 9 mW for each 256x128 SRAM.
-In the workload the macro draws 382.2 mW, with each tile at 19.41 mW (run
-vce-signoff-02).
+In the workload the macro draws 383.2 mW, with each tile at 19.47 mW (run
+vce-signoff-09), and the drop is 0.99% on VDD and 0.88% on VSS.
 
 Keep-outs
 ---------

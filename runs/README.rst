@@ -84,6 +84,14 @@ vce-eco-04        top       GDS             +6.9      0         +12.0 FF 0      
                                                                                             fix rounds
 vce-signoff-08    top       sign-off        +6.9                +1.5 FF  0                  ir fails: VDD
                                                                                             1.511%
+vce-ties-01       top       GDS             +7.2      0         +12.0 FF 0        0         M3 VDD ties at the
+                                                                                            west strip's row
+                                                                                            ends; 6 output swaps
+vce-signoff-09    top       sign-off        +7.2                +5.1 FF  0        0         SIGNOFF PASS; VDD
+                                                                                            drop 0.99%
+vce-vt-04         top       sign-off        +7.2                +7.0 FF  0        0         SIGNOFF PASS;
+                                                                                            leakage 0.7776 mW;
+                                                                                            flat passes
 ================= ========= =============== ======== ========== ======== ======== ========= ==================
 
 The records:
@@ -167,9 +175,22 @@ The records:
   setup after the swaps.
 * ``vce-signoff-08.rst``: the sign-off run on that top, which fails its
   static drop on VDD by 0.011 points, and the own scripts on it.
+* ``vce-ties-01.rst``: the cause of that drop (the strip's rails end 10 um
+  past their last via stack), the trial of an M3 tie on the final database,
+  and the ties stage that builds it with the output ports' last hold swaps.
+* ``vce-signoff-09.rst``: the sign-off run on the top of the ties stage,
+  SIGNOFF PASS, and the own scripts on it.
+* ``vce-vt-04.rst``: the top leakage ECO on that top, the flat timing miss
+  at ``scan_out[2]`` that its first build left, and its sign-off.
 
-``vce_routed_eco04.png`` is the final top of vce-eco-04, the layout of the
-present RTL, in the same colours.
+``vce_routed_eco04.png`` is the final top of vce-eco-04 in the same
+colours. The final top of vce-ties-01, the present layout, draws to the same
+picture byte for byte: its M3 ties and six swapped cells don't show at this
+scale.
+
+``vce_drop_VDD_signoff09.png`` and ``vce_drop_VSS_signoff09.png`` are the
+static drop maps of vce-signoff-09, drawn by ``scripts/drop_map.py`` as
+below.
 
 ``vce_routed.png`` is the final top of vce-signoff-06 (vce-eco-03 with the
 two output buffers swapped in place, which the picture can't show), drawn by

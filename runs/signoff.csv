@@ -32,26 +32,26 @@ ondol_vce,core_area_um2,283148
 ondol_vce,die_area_um2,285454
 ondol_vce,excepted_endpoints,17
 ondol_vce,exceptions,8
-ondol_vce,hold_slack_ns,0.001532
+ondol_vce,hold_slack_ns,0.005112
 ondol_vce,max_delays_ns,2.83062
 ondol_vce,period_ns,0.94354
-ondol_vce,power_mw,383.208
-ondol_vce,setup_slack_ns,0.006945
+ondol_vce,power_mw,383.209
+ondol_vce,setup_slack_ns,0.007233
 ondol_vce,synth_cells,15485
 ondol_vce,timed_endpoints,24470
-ondol_vce,wire_length_um,382844
+ondol_vce,wire_length_um,382829
 ondol_vce_vt,bench_block_latency_cycles,327
 ondol_vce_vt,bench_cycles_per_tone,102
-ondol_vce_vt,cell_area_um2,2822.35
-ondol_vce_vt,core_area_um2,282927
-ondol_vce_vt,die_area_um2,285231
-ondol_vce_vt,excepted_endpoints,11
-ondol_vce_vt,exceptions,7
-ondol_vce_vt,hold_slack_ns,0.009864
+ondol_vce_vt,cell_area_um2,2978.43
+ondol_vce_vt,core_area_um2,283148
+ondol_vce_vt,die_area_um2,285454
+ondol_vce_vt,excepted_endpoints,17
+ondol_vce_vt,exceptions,8
+ondol_vce_vt,hold_slack_ns,0.007049
 ondol_vce_vt,max_delays_ns,2.83062
 ondol_vce_vt,period_ns,0.94354
-ondol_vce_vt,power_mw,377.311
-ondol_vce_vt,setup_slack_ns,0.00116
-ondol_vce_vt,synth_cells,14233
-ondol_vce_vt,timed_endpoints,24340
-ondol_vce_vt,wire_length_um,363457
+ondol_vce_vt,power_mw,377.549
+ondol_vce_vt,setup_slack_ns,0.007246
+ondol_vce_vt,synth_cells,15485
+ondol_vce_vt,timed_endpoints,24470
+ondol_vce_vt,wire_length_um,382829

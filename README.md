@@ -9,39 +9,36 @@ It is built as one hard macro on ASAP7 at 1,059.84 MHz (943.5 ps), with six
 SRAM macros and sixteen copies of the hardened tile `ondol_tile` inside the top
 `ondol_vce`.
 
-![routed top level](runs/vce_routed.png)
+![routed top level](runs/vce_routed_eco04.png)
 
 The tile is **signed off** on the database built here: the sign-off
 command's full run ends in SIGNOFF PASS on it (tile-signoff-02) and on its
 leakage ECO (tile-vt-02), and the present RTL does not change it.
 
-The top's signed-off layout is of the RTL at 48070d2. Built on the
-signed-off tile (vce-route-03), taken through its ECO and flavour swaps
-(vce-eco-03) and the output ports' hold swaps (vce-signoff-06), it ends in
-SIGNOFF PASS in its full run, DRC included (vce-signoff-07), and so does the
-top's leakage ECO on it (vce-vt-03, leakage 0.7766 mW against its goal of
-0.778 mW). Flat timing passes in all four sessions on both hierarchies. The
-picture above and the layout figures in the table are of that layout.
-
-**The present RTL is not signed off at the top.** Since 48070d2 the top
-mends five defects: a report for the next batch dropped when it followed the
-completing report within four cycles, a flush meeting a tone start when the
-enable fell while idle, a line disabled and enabled again before a tone
+The top is **signed off** on the present RTL (04123d4). Since 48070d2 the
+top mends five defects: a report for the next batch dropped when it followed
+the completing report within four cycles, a flush meeting a tone start when
+the enable fell while idle, a line disabled and enabled again before a tone
 start rotated in that tone, the rate lost at every pass where the range's
 last batch is short, and RVALID and BVALID high in the first cycles of an
 AXI reset. Each has a top testbench case that fails on 48070d2 and passes
 now, and the latency (327 cycles) and rate (102 cycles) hold. The top was
-routed again on this RTL (vce-route-04) and taken through the ECO, the
-flavour swaps and a new fix stage (vce-eco-04). The full sign-off run on it
-(vce-signoff-08) ends in SIGNOFF FAIL with 28 checks passing, timing and
-DRC included (setup +6.9 ps at SS, hold +12.0 ps at FF), and one failing,
-`ir`: the static drop on VDD is 1.511% against 1.5%, at the chain feed in
-the south-west corner. Of the own scripts, the
-flat timing fails in shift mode at FF (hold -1.2 ps at `s_axi_rdata[0]`)
-and the top's four-state run does not elaborate in Icarus; scan shift and
-the clock reports pass. The top leakage ECO has not been built on this
-layout. Until these are closed, the top's sign-off rows below other than the
-first describe the layout of 48070d2.
+routed again on this RTL (vce-route-04), taken through the ECO, the flavour
+swaps and the fix stage (vce-eco-04), and through a new ties stage
+(vce-ties-01): an M3 VDD strap along the west strip's row ends that ties
+the rails' dead ends together, which took the static drop on VDD from
+1.511% to 0.99%, and the output ports' last hold swaps. The sign-off
+command's full run on the final database ends in SIGNOFF PASS, 29 checks
+passing, DRC included (vce-signoff-09), and so does the top leakage ECO on
+it (ondol_vce_vt, 30 checks, leakage 0.7776 mW against 0.778 mW). The own
+scripts pass on the top: flat timing in all four sessions, scan shift
+through all seven chains, the four-state runs and the clock reports.
+The top leakage ECO was built again with a rule that keeps the flavour of cells on output ports' near-critical paths, after its first build left `scan_out[2]` at -3.4 ps in flat timing; the rebuilt ECO ends in SIGNOFF PASS and its flat timing passes in all four sessions (vce-vt-04).
+
+The picture above is the final top of vce-eco-04; the ties stage's changes
+(an M3 strap one track wide and six cells of the same outline) don't show at
+its scale. The top's layout figures in the table are of the present layout
+where the row names vce-ties-01, vce-signoff-09 or vce-vt-04.
 
 Release 1.0 is commit 218ae7d (tag `release-1.0`). A `make -j 2 signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of it ended in SIGNOFF PASS at
@@ -63,8 +60,10 @@ flat timing session met the first checks of the top leakage ECO's run and
 left 1.0 GB of memory free; the gate that starts that run now also waits
 for memory once the top's run has ended, which no whole make has run yet.
 Both makes were of the RTL before the top-level mends. On the present
-commit the top's flow ends in the layout of vce-eco-04, whose sign-off run
-fails its static drop (vce-signoff-08); no whole make has run on it.
+commit the top's flow ends in the layout of vce-ties-01, signed off in
+vce-signoff-09 by `make -j 3 signoff-vce own-scripts-built signoff-vce-vt`
+on the databases already built; no whole `make signoff` from an empty build
+folder has run on it.
 
 ## RTL freeze
 
@@ -82,42 +81,41 @@ bench case.
 Figures name the run in `runs/` that made them. Sign-off figures are
 extracted, at SS for setup and FF for hold with 5% derates and the
 specification's uncertainty. Timing before routing uses placement or
-global-route parasitics. The top's layout figures (clock, size, Vt mix,
-leakage, IR drop, DRC, power, scan shift, flat timing) are of the signed-off
-layout of 48070d2's RTL; the present RTL's top is in the first top sign-off
-row and in vce-eco-04 and vce-signoff-08.
+global-route parasitics. The top's figures are of the present layout
+(vce-ties-01, signed off in vce-signoff-09, its leakage ECO in vce-vt-04)
+except where a row names the layout of 48070d2.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | tile sign-off | SIGNOFF PASS | **SIGNOFF PASS**: 28 checks pass, 6 have nothing to judge | tile-signoff-02, RTL 5f8b059, flow eb193cc |
-| top sign-off, present RTL | SIGNOFF PASS | **SIGNOFF FAIL**: 28 checks pass, DRC included, `ir` fails (VDD 1.511% against 1.5%); slack passes (setup +6.9 ps at SS, hold +12.0 ps at FF functional, +1.5 ps at FF in shift mode); own flat timing fails FF shift hold by 1.2 ps; leakage ECO not run | vce-signoff-08, vce-eco-04, RTL 04123d4, flow 2a2474f |
-| top sign-off, RTL of 48070d2 | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, 5 have nothing to judge; leakage ECO on it SIGNOFF PASS, 30 pass | vce-signoff-07, vce-vt-03, flow 3655427 |
+| top sign-off, present RTL | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, DRC included, 5 have nothing to judge (setup +7.2 ps at SS, hold +12.0 ps at FF functional, +5.1 ps at FF in shift mode, VDD drop 0.99%); leakage ECO on it **SIGNOFF PASS**, 30 checks pass (leakage 0.7776 mW against 0.778 mW), and its flat timing passes | vce-signoff-09, vce-vt-04, RTL 04123d4, flow b63df2e |
+| top sign-off, RTL of 48070d2 | SIGNOFF PASS | **SIGNOFF PASS**: 29 checks pass, 5 have nothing to judge; leakage ECO on it SIGNOFF PASS, 30 pass (layout since replaced by the present one) | vce-signoff-07, vce-vt-03, flow 3655427 |
 | release | one `make signoff` from a clean checkout | **SIGNOFF PASS** at the release bars in all four runs (tile, tile leakage ECO, top, top leakage ECO), own scripts pass; databases reused from make-signoff-01's rebuild from empty | make-signoff-02, 218ae7d (release 1.0) |
 | make signoff from empty | well under eight hours | 4 h 27 min from an empty build folder to the last verdict, all four runs **SIGNOFF PASS** at the release bars, own scripts pass, databases equal to make-signoff-01's | make-signoff-03, 2189c36 |
 | core clock, tile | 943.5 ps, setup and hold met | setup +16.5 ps at SS, hold +11.8 ps at FF, both modes | tile-signoff-02 |
-| core clock, top | 943.5 ps, setup and hold met | setup +9.7 ps at SS, hold +13.5 ps at FF in functional mode; shift mode setup +1.8 ns, outputs' hold +6.3 ps at FF (-2.0 ps before the port hold swaps); after the leakage ECO setup +1.2 ps, hold +9.9 ps | vce-signoff-07; vce-signoff-05; vce-vt-03 |
+| core clock, top | 943.5 ps, setup and hold met | setup +7.2 ps at SS, hold +12.0 ps at FF in functional mode; shift mode setup +1.57 ns, outputs' hold +5.1 ps at FF; after the leakage ECO setup +7.2 ps, hold +11.8 ps at FF | vce-signoff-09; vce-vt-04 |
 | tile latency | at most 20 cycles | 20 cycles (FIGURE tile_latency_cycles) | tile testbench, every run |
 | block latency | at most 330 cycles | 327 cycles (FIGURE block_latency_cycles) | top testbench, workload run |
 | rate | one tone per 102 cycles | 102 cycles (FIGURE cycles_per_tone) | top testbench, workload run |
 | tile size | about 24,000 cells | 60,054 cells at synthesis, 2.5 times the plan, 63,140 routed | tile-signoff-02 |
-| top's own size | about 13,000 cells | 14,233 at synthesis, 20,381 after the ECO with buffers | vce-cts-02, vce-eco-03 |
+| top's own size | about 13,000 cells | 15,485 at synthesis, 21,762 placed after the ECO, fix and ties stages with buffers | vce-signoff-09 |
 | tile outline and utilisation | 58%, at most 14,000 um2 | 116.208 x 115.560 um (13,429 um2), scan netlist at 58.1% of the core at the floorplan, 61.3% routed | tile-signoff-02 |
-| die outline | near square, at most 296,000 um2 | 554.256 x 514.620 um (285,230 um2) | vce-route-03 |
-| channels | at most 12 um | 10.03 um and 10.02 um; margins 11.23 and 11.09 um | vce-place-02 |
+| die outline | near square, at most 296,000 um2 | 554.688 x 514.620 um (285,454 um2) | vce-signoff-09 |
+| channels | at most 12 um | 10.032 um and 10.008 um; margins 11.232 and 11.124 um | floorplan check on the final top of vce-ties-01 |
 | Vt mix, tile | SLVT <= 35%, RVT >= 30% | RVT 65.7%, LVT 6.6%, SLVT 27.7% routed; after the leakage ECO RVT 74.1%, LVT 22.2%, SLVT 3.8% | tile-route-02; tile-vt-02, 2ba2186 |
 | leakage, tile | recorded before and after the Vt ECO | 0.1656 mW at TT, 0.0352 mW after the ECO (setup +12.0 ps, hold +11.8 ps), **SIGNOFF PASS** on the ECO'd tile | tile-signoff-02; tile-vt-02, 2ba2186 |
-| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 50.3%, LVT 49.7%, SLVT 0 after the ECO and swaps; after the leakage ECO RVT 98.8%, LVT 1.2% | vce-eco-03; vce-vt-02 |
-| leakage, top | recorded before and after the Vt ECO | 0.7848 mW at TT (the sign-off's figure, which leaves the tiles out) before, 0.7766 mW after against the ECO's goal of 0.778 mW; the top's own cells 0.0144 to 0.0041 mW; power 382.97 to 377.31 mW | vce-signoff-07; vce-vt-02; vce-vt-03 |
+| Vt mix, top | SLVT <= 35%, RVT >= 30% | RVT 48.0%, LVT 52.0%, SLVT 0 after the ECO, swaps and fix stage; after the leakage ECO RVT 96.0%, LVT 4.0% | vce-ties-01; vce-vt-04 |
+| leakage, top | recorded before and after the Vt ECO | 0.7868 mW at TT (the sign-off's figure, which leaves the tiles out) before, 0.7776 mW after against the ECO's goal of 0.778 mW; the top's own cells 0.0160 to 0.0051 mW; power 383.21 to 377.55 mW | vce-signoff-09; vce-vt-04 |
 | clock, tile | skew within the sign-off bar | insertion 309.8 ps at SS, spread 32 ps, port registers within 15.6 ps | tile-signoff-02 |
-| clock, top | strips balanced to the tile | `core_clk` insertion 728.0 ps mean at SS over the top's 3,148 registers; port registers within 31.6 ps of the mean at SS and 21.8 ps at FF against 47.2 ps | vce-eco-03, vce-signoff-05 |
-| IR drop | 2% a rail, 0.5% in the tile | tile 0.36% (0.32% and 0.36% after its leakage ECO); top 1.34% on VDD and 0.89% on VSS against its 1.5% (1.33% and 0.87% after its leakage ECO) | tile-signoff-02, tile-vt-02, vce-signoff-07, vce-vt-03 |
-| DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced (tile-signoff-02, tile-vt-02); top 0 violations on 583 windows, LVS traced with the router's patches, before and after the leakage ECO | tile-signoff-02, vce-signoff-07, vce-vt-03 |
-| power | recorded | tile 19.47 mW in the workload (tile-signoff-02), 19.13 mW after the leakage ECO (tile-vt-02); top 382.97 mW with each tile at its own run's 19.47 mW, leakage 0.785 mW; 377.31 mW after the leakage ECOs | tile-signoff-02, tile-vt-02, vce-signoff-07, vce-vt-03 |
+| clock, top | strips balanced to the tile | `core_clk` insertion 730.8 ps mean at SS over the top's 3,174 registers; port registers within 42.1 ps of the mean at SS and 20.6 ps at FF | vce-signoff-09, clock report |
+| IR drop | 2% a rail, 0.5% in the tile | tile 0.36% (0.32% and 0.36% after its leakage ECO); top 0.99% on VDD and 0.88% on VSS against its 1.5% (0.99% and 0.87% after its leakage ECO) | tile-signoff-02, tile-vt-02, vce-signoff-09, vce-vt-04 |
+| DRC, LVS | no error class beyond a stock block's | tile 0 violations, LVS traced (tile-signoff-02, tile-vt-02); top 0 violations on 583 windows, LVS traced with the router's patches, before and after the leakage ECO | tile-signoff-02, vce-signoff-09, vce-vt-04 |
+| power | recorded | tile 19.47 mW in the workload (tile-signoff-02), 19.13 mW after the leakage ECO (tile-vt-02); top 383.21 mW with each tile at its own run's 19.47 mW, leakage 0.787 mW; 377.55 mW after the leakage ECOs | tile-signoff-02, tile-vt-02, vce-signoff-09, vce-vt-04 |
 | coverage | 90% lines and branches | tile 100% and 100%; top 100% and 100% on the present RTL | tile-signoff-02; vce-function-01 |
 | mutants | 26 of 30 and 14 of 20 | tile 27 and 19; top 27 and 17 on the present RTL: survivors 4, 11, 24 and 106 shown unreachable in the bench case notes, 94 and 105 (the range copies of the split) caught by no case, because the documents leave open which range files a report between an AXI reset and the flush | tile-signoff-02; vce-function-01 |
-| scan shift | every chain, final netlists | tile: four chains, 0 mismatches; top of vce-eco-03: seven chains through all tiles (97,927 scan flops), 0 mismatches | doc/scan_shift.rst, vce-eco-03 |
-| flat timing | met across the hierarchy at SS and FF | top of vce-signoff-06: all four sessions pass (setup +14.4 ps at SS, hold +2.4 ps at FF in both modes); the leakage ECOs' hierarchy (vce-vt-02): all four pass as well (setup +8.4 ps at SS, inside tile 15) | doc/flat_timing.rst, vce-signoff-06, vce-vt-02 |
-| four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 (rst_n at its minimum of 5 cycles) | doc/four_state.rst |
+| scan shift | every chain, final netlists | tile: four chains, 0 mismatches; top of vce-ties-01: seven chains through all tiles (97,927 scan flops), 0 mismatches | doc/scan_shift.rst, vce-signoff-09 |
+| flat timing | met across the hierarchy at SS and FF | top of vce-ties-01: all four sessions pass (setup +7.2 ps at SS, hold +3.5 ps at FF functional and +2.8 ps in shift mode); the leakage ECOs' hierarchy: all four pass as well (setup +2.1 ps at SS at `scan_out[2]`, hold +3.5 ps at FF) | doc/flat_timing.rst, vce-signoff-09, vce-vt-04 |
+| four-state after reset | no control output unknown | tile RTL 8/8, routed tile 8/8, top RTL 23/23 on the present RTL (rst_n at its minimum of 5 cycles) | doc/four_state.rst |
 
 ## Layout of the repository
 
@@ -169,7 +167,11 @@ the leakage ECO's first checks left 1.0 GB (make-signoff-03).
 
 The leakage ECOs swap combinational cells with slack to a higher threshold
 flavour of the same footprint, in place, in order of leakage saved per ps
-of slack spent (`scripts/vt_eco_procs.tcl`). `make tile-vt` builds the
+of slack spent (`scripts/vt_eco_procs.tcl`). The top's keeps the flavour
+of its cells on output ports' paths with under 40 ps at SS, because flat
+timing counts those ports' budgets from a tile register that arrives 33 ps
+earlier at SS than the top register that its own session takes
+(`doc/flat_timing.rst`). `make tile-vt` builds the
 tile's into `build/tile-vt` (sign-off configuration
 `signoff/ondol_tile_vt.toml`), `make tile-vt-views` writes that tile's
 views, and `make vce-vt-eco` builds the top's into `build/vce-vt` on those
