@@ -27,7 +27,7 @@ RVT 96.0% and LVT 4.0%, and the own cells' leakage at TT fell from 0.0160 to
   session's limit.
 
 Second build (flow at 63143e7)
-----------------------------
+------------------------------
 
 The ECO now keeps the flavour of the top's cells on the worst setup path to
 each output port with under 40 ps at SS in its session (4 cells, those of
